@@ -1,0 +1,157 @@
+Insch-ECMP integration notes
+============================
+
+Insch-ECMP is a flat ASAP7 block for one pipeline slice. It abuts the parser
+on the header bus and feeds the editor, both on its north edge, and is loaded
+by an AXI4-Lite master on the south edge. It runs on one clock, ``clk``, and
+forms its control clock from ``clk`` and the ``ctl_clken`` input, so the chip
+supplies no second clock.
+
+Clocks
+------
+
+``clk`` carries the core clock (833 ps) in functional mode and the scan clock
+(10 ns) in shift mode. Every register and macro of the block is on one tree
+from this pin.
+
+``ctl_clken`` must come from the chip's clock controller, from the same
+divider that clocks the AXI master, in the way of an AXI clock enable. It is
+high in the core cycle before each ``ctl_clk`` edge, which is every second
+core cycle, and it must never be high in two consecutive core cycles in
+functional mode, because the control domain is timed at 1,666 ps. The input
+is sampled by the latch of the block's clock gate and is not registered, so
+the block's ``ctl_clk`` rises at the same core edges as the master's clock,
+also after a reset or shift mode. It must keep toggling while either reset is
+asserted, because both resets are sampled by clocked registers and the
+control side must see ``rst_n`` at a ``ctl_clk`` edge.
+
+Resets
+------
+
+Both resets are active low and sampled synchronously, so the clocks run while
+they are asserted. They can be asserted and released in any order and can
+overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 8 consecutive core edges
+     - The control side sees the reset at the first or second core edge and
+       lowers the AXI ready outputs, and ``table_access`` enters reset one
+       core edge later. With 8 edges, ``table_access`` is held in reset for
+       at least six core edges, and the pipeline valid bits, the bucket loop
+       and the sweep are cleared well before ``rst_n`` rises.
+   * - ``axi_aresetn``
+     - 4 ``ctl_clk`` cycles (8 core cycles)
+     - Any ``ctl_clk`` edge with the reset low resets the slave, the staging
+       and the control registers, and the further edges give margin. A table
+       access outstanding at the reset completes in the core after it, with
+       the ready outputs low, so the length does not depend on it.
+
+A header accepted at core edge t gives its result after edge t+16 exactly
+when ``rst_n`` is sampled high at every core edge from t to t+15. Every other
+header gives no result. Headers offered while ``rst_n`` is sampled low are not
+accepted, and the headers accepted in the 15 edges before its first low sample
+are lost. The editor must therefore expect no result for them, and can match
+the results that do arrive by their tag.
+
+``axi_aresetn`` alone loses no result, but it clears ``CTRL``, so every
+result is dropped as disabled until software enables lookups again. The
+tables keep their contents through both resets. The outcome of each AXI
+transfer at each reset is specified in the interface specification, section
+Resets.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_tag``
+     - core_clk
+     - input 300 ps
+   * - ``res_valid``, ``res_data``
+     - core_clk
+     - output 420 ps
+   * - ``rst_n``, ``ctl_clken``
+     - core_clk
+     - input 300 ps
+   * - ``axi_*``
+     - ctl_clk
+     - 750 ps each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - scan_clk
+     - 4 ns each way, shift mode
+
+Minimum input and output delays are 0. Every input is assumed to be driven by
+a ``BUFx2_ASAP7_75t_L`` and every output to carry 10 fF. The constraints are
+in ``constraints/insch_ecmp_func.sdc`` and ``constraints/insch_ecmp_shift.sdc``.
+
+Pins
+----
+
+The header and result buses are on the long north edge, in the parser's and
+the editor's pin order. From the west end they are placed in this order:
+
+#. ``hdr_data[0]`` to ``hdr_data[1023]``
+#. ``hdr_tag[0]`` to ``hdr_tag[31]``
+#. ``hdr_valid``
+#. ``res_valid``
+#. ``res_data[0]`` to ``res_data[95]``
+
+The top label therefore enters at the west end, and the result leaves at the
+east end. ``clk``, ``rst_n``, ``ctl_clken``, the AXI ports and the scan ports
+are in a group near the middle of the south edge. The supply pins are the
+straps on M8 and M9. The pin placement script of the flow is the authority
+for the exact order and positions, and the LEF of each revision records them.
+
+Scan
+----
+
+The block has full scan in 16 chains of at most 500 flops, with inputs
+``scan_in[15:0]`` and outputs ``scan_out[15:0]``. The chains are stitched in
+the flow, and the macros are not part of them. In shift mode ``scan_en`` is
+held high and ``scan_clk`` (10 ns) is applied on ``clk``. The high
+``scan_en`` opens the clock gate of ``ctl_clk``, so every register shifts on
+``scan_clk``. In functional mode ``scan_en`` is held low.
+
+Shift mode leaves the registers and the table contents undefined. Both resets
+are applied, and the tables are loaded again, before functional traffic.
+
+Hand-off
+--------
+
+The block is delivered in two revisions, the freeze revision
+``insch_ecmp`` for chip integration and the ECO revision ``insch_ecmp_eco``
+for tapeout. The ECO revision has the same function, clock tree, macros, pins
+and placement, and it meets hold with 10 ps of uncertainty and a data
+transition of at most 90 ps. For each revision the Makefile builds these
+views from the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the block
+   * - LEF
+     - Abstract with pins, supply straps and obstructions
+   * - Liberty
+     - Timing model of the ports at the sign-off corners
+   * - Netlist
+     - Verilog netlist with scan chains and macros
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints for the functional and shift modes

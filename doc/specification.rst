@@ -1,0 +1,683 @@
+Insch-ECMP specification
+========================
+
+Insch-ECMP is the MPLS entropy and flow-label hash balancer of one 800 Gb/s
+pipeline slice. In every core cycle it can take a 128-byte header window and a
+32-bit packet tag from the parser, and 16 cycles later it returns a 96-bit
+result to the editor. The result names the member link and the next-hop index
+on which the packet leaves, the hash that chose them, and whether the packet is
+dropped. Throughput is one header per cycle (1.2 G lookups/s), which covers
+800 Gb/s of 64-byte packets.
+
+The top label selects a label entry, which names an ECMP group. The group
+chooses one of up to eight weighted paths with hash A. The path owns a region
+of a resilient bucket table, and hash B chooses the bucket, whose member is the
+member link. A bucket changes its member only after an idle sweep has found it
+unused for a whole walk, so live flows are never reordered.
+
+The block is implemented flat in ASAP7 at 1.2 GHz with about 50,000 cells and
+eleven fakeregfile_128x64 macros.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LABEL_DEPTH``
+     - 16
+     - Label positions scanned. Values from 10 to 16 are accepted and are
+       fixed after trial synthesis. Throughput does not depend on it.
+   * - ``SWEEP_WORDS``
+     - 128
+     - Words walked by the sweep on each bucket macro. Only the bounded
+       proof uses a smaller value.
+   * - ``AXI_WAIT``
+     - 64
+     - Core cycles that a table access may wait for a macro slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``header_input``
+     - Input registers. A header is accepted only while ``rst_n`` is high.
+   * - ``stack_scanner``
+     - Bottom-of-stack and ELI flags for every label position, and the
+       positions of the first of each.
+   * - ``key_builder``
+     - Inner header realignment and the 320-bit key.
+   * - ``crc_hash``
+     - Parallel CRC-32 over the key. Two instances with different
+       polynomials.
+   * - ``label_lookup``
+     - Local range check, label banks ``label_ram0`` to ``label_ram3``.
+   * - ``group_select``
+     - Group table ``group_ram``, weighted path choice.
+   * - ``path_lookup``
+     - Path tables ``path_ram0`` and ``path_ram1``.
+   * - ``bucket_stage``
+     - Bucket index, bucket loop and sweep, ``bucket_ram0`` to
+       ``bucket_ram3``.
+   * - ``result_output``
+     - Result assembly, drop reasons and output register.
+   * - ``control``
+     - AXI4-Lite slave, staging and control registers on ``ctl_clk``.
+   * - ``table_access``
+     - Core-domain engine that performs table reads and writes for
+       ``control``.
+   * - ``clock_divider``
+     - Clock gate that forms ``ctl_clk`` from ``clk`` and ``ctl_clken``.
+   * - ``sram_128x64``, ``clock_gate``
+     - Wrappers around the macro and the ``ICGx1_ASAP7_75t_L`` cell.
+
+Pipeline
+--------
+
+Two chains run side by side from the input register. The hash chain needs the
+whole header. The lookup chain needs only the top label in bytes 0 to 3, so its
+first table read starts at once. The hashes join the lookup chain at the path
+choice and at the bucket index.
+
+The work of each row below is loaded into registers at core edge t+c, where
+the header was loaded into the input register at edge t. The result register
+is loaded at edge t+16, and the latency is exactly 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Hash chain
+     - Lookup chain
+   * - t
+     - Input register (``hdr_data``, ``hdr_tag``, valid)
+     - Same register
+   * - t+1
+     - Label flags, bottom-of-stack and ELI positions
+     - Lookup enable sampled, local range check, bank and address
+       registered
+   * - t+2
+     - Entropy label select, realignment first half, inner-header checks
+       for every candidate offset
+     - Label macro samples the address (selected bank only)
+   * - t+3
+     - Realignment second half, key select
+     - Label entry register, with write bypass
+   * - t+4
+     - CRC first level
+     - Group macro samples the address
+   * - t+5
+     - CRC second level, hash A and hash B registered
+     - Group entry register
+   * - t+6
+     -
+     - Prefix sums, total weight, path base + i for every member
+   * - t+7
+     -
+     - Point registered
+   * - t+8
+     -
+     - Compare, member choice, path macro and address registered
+   * - t+9
+     -
+     - Path macro samples the address
+   * - t+10
+     -
+     - Path entry register
+   * - t+11
+     -
+     - Bucket index and drop state registered
+   * - t+12
+     -
+     - Bucket macro samples the address (edge s of the bucket loop)
+   * - t+13
+     -
+     - Bucket word register
+   * - t+14
+     -
+     - Forwarding, image register, member select
+   * - t+15
+     -
+     - Bucket macro writes the image, result assembly registered
+   * - t+16
+     -
+     - Output register, ``res_valid`` and ``res_data``
+
+Register boundaries inside the lookup chain may move for timing, provided the
+latency stays 16 and the bucket loop keeps its read at s and its write at s+3.
+The hash chain registers have no reset and no valid bit.
+
+The lookup enable (``CTRL.lookup_enable``) is sampled at edge t+1. A lookup
+that is disabled or dropped reads no further macro and writes no activity.
+
+Lookup function
+---------------
+
+Header and label stack
+~~~~~~~~~~~~~~~~~~~~~~
+
+Byte k of the header is ``hdr_data[8k+7:8k]``, and byte 0 is the first byte on
+the wire. Word i is the big-endian 32-bit value of bytes 4i to 4i+3, and label
+stack entry i is word i, with the label in bits [31:12], the traffic class in
+[11:9], the bottom-of-stack bit S in [8] and the TTL in [7:0].
+
+The scan covers positions 0 to ``LABEL_DEPTH`` - 1. The bottom of stack is the
+first position b with S set. If no such position exists, the stack has no
+bottom within the scan. An ELI is the first position i with label 7,
+i <= ``LABEL_DEPTH`` - 2, and no S bit set at positions 0 to i. The entropy
+label is then the label of word i+1. Label-7 words that lie after the bottom
+of stack are payload and never count. When the bottom of stack is found, the
+inner header starts at byte 4(b+1).
+
+Key
+~~~
+
+The key is 320 bits, a 4-bit key type in bits [319:316] above 316 bits of
+fields. The fields are concatenated in the order listed, the first named being
+the most significant, and are right-aligned with zeros above them. The first
+row that applies gives the key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Type
+     - Condition
+     - Fields
+   * - 1
+     - ELI found
+     - entropy label [19:0]
+   * - 2
+     - Bottom of stack found, inner version 6, flow label not zero
+     - flow label [19:0], source address [127:0], destination address
+       [127:0]
+   * - 3
+     - Bottom of stack found, version 4, IHL 5, not a fragment (MF 0 and
+       offset 0), protocol 6 or 17
+     - source [31:0], destination [31:0], protocol [7:0], source port
+       [15:0], destination port [15:0]
+   * - 4
+     - Bottom of stack found, any other IPv4 header
+     - source [31:0], destination [31:0], protocol [7:0]
+   * - 5
+     - Bottom of stack found, version 6, next header 6 or 17
+     - source [127:0], destination [127:0], next header [7:0], source port
+       [15:0], destination port [15:0]
+   * - 6
+     - Bottom of stack found, any other IPv6 header
+     - source [127:0], destination [127:0], next header [7:0]
+   * - 7
+     - No bottom of stack within the scan, or inner version neither 4 nor
+       6
+     - labels of positions 1 to 15, position 1 first (300 bits)
+
+In a type 7 key, positions at or beyond ``LABEL_DEPTH`` and positions after
+the bottom of stack are zero. The top label is left out because it selects the
+table entry and because 16 labels would leave no room for the key type.
+
+The inner header fields are taken at these byte offsets from the inner header
+start. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - Field
+     - IPv4
+     - IPv6
+   * - version
+     - byte 0 [7:4]
+     - byte 0 [7:4]
+   * - IHL
+     - byte 0 [3:0]
+     -
+   * - flow label
+     -
+     - byte 1 [3:0], bytes 2 and 3
+   * - MF, fragment offset
+     - byte 6 [5], then byte 6 [4:0] and byte 7
+     -
+   * - protocol, next header
+     - byte 9
+     - byte 6
+   * - source address
+     - bytes 12 to 15
+     - bytes 8 to 23
+   * - destination address
+     - bytes 16 to 19
+     - bytes 24 to 39
+   * - source port
+     - bytes 20 and 21
+     - bytes 40 and 41
+   * - destination port
+     - bytes 22 and 23
+     - bytes 42 and 43
+
+Hash
+~~~~
+
+Both hashes are CRC-32 over the 320 key bits, key bit 319 first, without
+reflection, with the register preset to 0xFFFFFFFF and no final XOR (the
+CRC-32/MPEG-2 convention). CRC-A uses the polynomial 0x04C11DB7 and CRC-B
+0x1EDC6F41. Hash A is CRC-A[31:16] and hash B is CRC-B[31:16]. Because the two
+polynomials differ, the group level and the bucket level do not polarize.
+
+For a type 1 key with entropy label 0x12345, CRC-A is 0xFD11D858 and CRC-B is
+0xF61C036B, so hash A is 0xFD11 and hash B is 0xF61C.
+
+Table selection
+~~~~~~~~~~~~~~~
+
+The label offset is (top label - ``LABEL_BASE``) mod 2\ :sup:`20`. The label
+is local when the offset is below 512. The label bank is offset[8:7] and the
+word is offset[6:0].
+
+The label entry gives the group index. The total weight is the sum of the
+eight 6-bit weights (9 bits), and the point is (hash A x total) >> 16. The
+chosen group member i is the first whose prefix sum w\ :sub:`0` + ... +
+w\ :sub:`i` exceeds the point. A weight of 0 marks an absent member, which is
+never chosen, and a total of 0 drops the packet. The path index is
+(path base + i) mod 256, its macro is index[7] and its word index[6:0].
+
+The bucket index is (region base + (hash B & (2\ :sup:`size` - 1))) mod 2048,
+where size is the path entry's region size limited to 11. The member link of
+the result is the member field of that bucket, taken from the forwarded image
+of the bucket loop, and the lookup sets the bucket's activity bit.
+
+Tables
+------
+
+All eleven macros are fakeregfile_128x64 (128 words of 64 bits, one read port
+and one masked write port). Both clock pins of every macro are on ``clk``.
+The field layouts of every entry are given in the interface specification,
+section Table entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 18 28
+
+   * - Table
+     - Macros
+     - Entries
+     - Macro select
+     - Accessed by
+   * - label
+     - ``label_ram0`` to ``label_ram3``
+     - 512
+     - offset[8:7]
+     - lookup reads, AXI writes and reads
+   * - group
+     - ``group_ram``
+     - 128
+     -
+     - lookup reads, AXI writes and reads
+   * - path
+     - ``path_ram0``, ``path_ram1``
+     - 256
+     - index[7]
+     - lookup reads, AXI writes and reads
+   * - bucket
+     - ``bucket_ram0`` to ``bucket_ram3``
+     - 2,048 buckets in 512 words
+     - bucket index [1:0]
+     - lookup, sweep and AXI
+
+Bucket index bits [1:0] select the macro, bits [3:2] the bucket within the
+word and bits [10:4] the word, so the region of a path is spread over all four
+bucket macros.
+
+Tables are not cleared by any reset. A 64-bit entry is always written by one
+macro write, so a lookup never sees half an entry. The macro returns X for a
+read of a word that is written at the same edge, and no unit uses such data.
+The label, group and path units take the write data in place of the read data
+(write bypass), and the bucket macros use the forwarded image.
+
+Bucket loop
+-----------
+
+Operations
+~~~~~~~~~~
+
+Each bucket macro serves one operation per cycle, which is a lookup, an AXI
+access or a sweep step, with priority in that order. The header bus cannot
+stall, so a lookup is never delayed. AXI accesses and sweep steps use cycles in
+which no lookup addresses that macro.
+
+An operation reads its word at edge s, registers the word at s+1 and registers
+its image in the write-port register at s+2, and the macro writes it at s+3.
+Because every operation has the same read-to-write distance, the write slot at
+s+3 belongs to the operation that read at s, and the write port never
+conflicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Operation
+     - Image
+     - Writes
+   * - lookup
+     - Word with the activity bit of bucket b[3:2] set. The member of that
+       bucket goes to the result.
+     - yes
+   * - sweep step
+     - For each of the four buckets with pending valid set and activity
+       clear, outside the walker's first pass, member takes the pending
+       member and pending valid is cleared. Every activity bit is cleared.
+     - yes, whole word
+   * - AXI write
+     - (word & ~mask) | (data & mask), with the mask of the interface
+       specification
+     - yes
+   * - AXI read
+     - Word unchanged, returned to ``table_access``
+     - no
+
+Forwarding
+~~~~~~~~~~
+
+An operation that reads at s misses the writes of the operations that read at
+s-1, s-2 and s-3 on the same macro, and the write of the one at s-3 coincides
+with its own read. Between s+1 and s+2 it compares its word address with these
+three, held in the write-port register and two history registers. It takes the
+64-bit image of the youngest match that writes, and otherwise the registered
+read data. It applies its own change to that word and passes the image on, so
+every image is complete. The compare and select take exactly one cycle.
+
+The outcome is that operations on one macro take effect in the order of their
+read edges, as if each ran alone. An AXI read that meets a lookup of the same
+word at the same read edge completes at once with the lookup's image.
+
+Sweep and no-reorder rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bucket macro has its own walker with a word pointer (0 to
+``SWEEP_WORDS`` - 1), an interval counter and a first-pass flag. The walker
+runs while ``CTRL.sweep_enable`` is 1 and does nothing while it is 0. A step is
+due when the counter has reached ``SWEEP_INTERVAL`` (0 acts as 1). It issues in
+the first cycle in which neither a lookup nor an AXI access uses the macro,
+and the counter restarts at the issue, so a delayed step never brings the next
+one closer.
+
+Every start of the sweep sets the pointer and the counter to 0 and sets the
+first-pass flag. The sweep starts when ``rst_n`` ends with ``sweep_enable`` set
+and when ``sweep_enable`` changes from 0 to 1. The first pass ends when the
+pointer wraps from ``SWEEP_WORDS`` - 1 to 0, and during it the steps clear
+activity and move no member.
+
+A bucket's member changes only in a sweep step that finds activity clear after
+an earlier visit of the same walker. The earlier visit cleared activity, and
+any lookup that read the word after it would have set activity again.
+Between the last lookup of the bucket and its change therefore lies at least
+one whole walk of ``SWEEP_WORDS`` x ``SWEEP_INTERVAL`` core cycles (131,072
+cycles, about 109 us, at the reset interval). This is the no-reorder rule.
+While ``lookup_enable`` is 1, AXI writes cannot change member or activity.
+Lookups to one macro in every cycle hold its walker back, which only lengthens
+the walk.
+
+Table access
+------------
+
+``control`` passes each table access to ``table_access`` as registered signals
+held until acknowledged, in a four-phase handshake. ``control`` raises
+``request`` (with write flag, entry address, 64-bit data and byte strobes)
+only while ``access_busy`` and ``acknowledge`` are 0 and drops it after seeing
+``acknowledge``. ``table_access`` drops ``acknowledge`` after seeing
+``request`` low. ``access_busy`` is 1 from the capture of a request until
+``acknowledge`` has fallen, and also while ``table_access`` is in reset. At
+most one access is outstanding in the block.
+
+``table_access`` drives one shared access port into each table unit with a
+start pulse, write flag, index, data, mask and an expiry level, and receives a
+done pulse with an error flag and read data. Label, group and path writes
+complete one cycle after the start. Expiry is raised when the access has
+waited ``AXI_WAIT`` core cycles from its start, and a pending access that is
+not served in that cycle completes with an error and no effect. The bucket
+write restriction of the interface specification is applied in
+``table_access``.
+
+The control registers are ``ctl_clk`` registers inside ``control``, read
+directly by the core logic.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is ``clk`` at 833 ps (1.2005 GHz), so it is no slower than
+1.2 GHz. Every core register and both clock pins of all eleven macros run on
+it. ``ctl_clk`` is the output of the clock gate in ``clock_divider``, an
+``ICGx1_ASAP7_75t_L`` with its enable connected straight to the ``ctl_clken``
+port, its test enable to ``scan_en`` and its clock to ``clk``. The cell's
+latch samples ``ctl_clken``, so the gate passes exactly the core edges at
+which the AXI master is clocked. The SDC defines ``ctl_clk`` as a generated
+divide-by-2 clock at the gate output (1,666 ps). In shift mode ``scan_clk``
+(10 ns) is applied on ``clk`` and ``scan_en`` opens the gate.
+
+Both clocks come from one tree, so no crossing exists between them and no
+synchronizer is used. Paths from ``ctl_clk`` to ``core_clk`` registers and
+back are timed in one core period. AXI inputs feed only ``ctl_clk`` registers,
+and AXI outputs come only from ``ctl_clk`` registers.
+
+Both resets are active low and synchronous, and every register has a
+synchronous reset or none, because ASAP7 scan flops have no asynchronous
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Register
+     - Resets
+   * - ``rst_n``
+     - ``reset_q <= !rst_n`` (core)
+     - Pipeline valid bits, the four sweep walkers, the operations in flight
+       in the bucket loop, and the pending access in each table unit
+   * - (derived)
+     - ``access_reset <= reset_q & core_hold`` (core)
+     - ``table_access``
+   * - ``axi_aresetn``
+     - ``ctl_clk`` registers
+     - AXI channel state, write and read staging, and the control registers
+       ``CTRL``, ``LABEL_BASE`` and ``SWEEP_INTERVAL``
+
+``header_input`` accepts a header at edge t when ``hdr_valid`` and ``rst_n``
+are both 1 at that edge, and the later valid registers clear while
+``reset_q`` is 1.
+
+``control`` samples ``reset_q`` at every ``ctl_clk`` edge into ``core_hold``,
+which has no reset and follows ``reset_q`` even while ``axi_aresetn`` is low.
+While ``core_hold`` is 1, or ``reset_q`` is 1 at the edge, every ready output
+is registered low. ``table_access`` enters reset only one core edge after
+``core_hold`` has risen, which is after a ``ctl_clk`` edge has already driven
+the ready outputs low. A transfer accepted at the ``ctl_clk`` edge where
+``reset_q`` is first seen, and every transfer outstanding towards
+``table_access`` when ``core_hold`` rises, is completed by ``control`` with
+SLVERR.
+
+After ``axi_aresetn`` alone, ``control`` drops ``request`` and accepts nothing
+until ``access_busy`` is low, while the request completes inside the core. The
+minimum reset lengths and their derivation are in the
+integration notes, section Resets, and the outcome for each transfer in the
+interface specification, section Resets.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long edges north and south. The header
+enters along the whole north edge, and the stack scanner, key builder and CRC
+trees need bits from its whole width, so the north 60% of the core is kept
+free of macros for that logic.
+
+The eleven macros stand in one row along the south edge, in lookup order from
+west to east: label banks, group, path, bucket banks. The top label arrives at
+the west end of the north edge, above the label banks, and the result leaves
+at the east end, above the bucket banks. The macros stay in R0 or MY, so that
+their pins, all on one vertical edge in M4, face a routing channel of at
+least 6 um, and mirrored pairs share a channel. Eleven macros 8.36 um wide
+take 92 um and six channels of 6 um add 36 um, so the row needs about 128 um
+of the south edge. The row is 33.6 um tall and fits in the south 40% of the core. A
+gap in the row near the middle of the south edge takes the clock, reset, AXI
+and test pins and the ``control`` logic.
+
+The pins are placed in the order given in the integration notes, section
+Pins. The flow finds macros, pins and cells by query.
+
+Power grid
+~~~~~~~~~~
+
+Standard cell rails are on M1 and M2. Straps on M5 and M6 run over the core
+and the macros, whose own supply is on M4 stripes. Straps on M8 and M9 form
+the block's supply pins. Signals are routed on M1 to M7 only.
+
+Clock tree
+~~~~~~~~~~
+
+A single tree from ``clk`` drives every register, the ``ctl_clk`` gate and
+the macro clock pins. It is built on M5 estimates, and its slew is held to
+60 ps at every corner. The macro clock pins hang on the tree at least 40 ps
+ahead of the registers that drive the macro inputs at the FF corner (about
+75 ps at SS). The macro's hold time of 55 ps (with derate), less 32 ps of
+scan-flop clock-to-output at FF and plus 10 ps of hold uncertainty after the
+ECO, needs a lead of 33 ps, so 40 ps leaves 7 ps after the ECO and 12 ps at
+freeze. About 1,600 macro inputs therefore need no delay cells, and the macro
+read paths gain the same time.
+
+Sizes and margins
+-----------------
+
+Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and at FF
+(0.77 V, 0 C). Setup uncertainty is 25 ps. Hold uncertainty is 5 ps at freeze
+and 10 ps after the ECO. The maximum transition on data nets is 120 ps at
+freeze and 90 ps after the ECO, and 60 ps on clock nets throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Derivation
+   * - Cycle
+     - 833 ps, less 25 ps of setup uncertainty, about 90 ps of scan flop at
+       SS (67 ps clock-to-output and up to 24 ps of setup) and 5% OCV on
+       data and clock paths, leaves about 670 ps of logic and wire. Cycles
+       2, 3 and 14 are the longest and are checked against it.
+   * - Macro read
+     - 218 ps clock-to-output, with 10% derate for the typical-only macro
+       view, gives 240 ps (an estimate). The entry register with its write
+       bypass follows within the same cycle.
+   * - Long wires
+     - Top label to the label banks and hashes to the south row are about
+       80 um each. A register stage is moved onto them if needed, within
+       the fixed latency.
+   * - Latency
+     - 16 cycles against the limit of 20, with 4 cycles of margin.
+   * - Cells
+     - 50,000 planned, against a ceiling of 100,000. The size depends most
+       on ``LABEL_DEPTH``.
+   * - Outline
+     - 50,000 cells of about 0.12 um2 (6,000 um2) and 3,090 um2 of macros
+       at 48% utilization give about 18,900 um2, about 195 by 97 um at 2:1.
+       The flow computes the core from the synthesized cell area, the macro
+       area, 48% utilization and the 2:1 aspect ratio, and the final outline
+       is set at trial synthesis.
+   * - IR drop
+     - At most 3% per rail, with 3 mW per macro assumed. Sign-off adds the
+       3 mW to the macro view's own clock power of 1.345 pJ on each edge of
+       both clock pins (about 6.5 mW per macro at 1.2 GHz with free-running
+       clocks), so the figure is conservative. The macro clocks may be gated
+       by their port enables through the clock gate wrapper.
+   * - Vt
+     - LVT is free. SLVT is at most 35% of cells.
+   * - Hold buffers
+     - At most 8% of cell area.
+   * - Scan
+     - 16 chains of at most 500 flops each.
+   * - ECO
+     - At most 3% of the standard cells (about 1,500) added or resized,
+       proved equivalent to the frozen netlist. Clock tree, macros, pins and
+       placement stay frozen apart from local legalization.
+
+Verification
+------------
+
+The reference model is ``model/insch_ecmp_model.py``. It computes the
+expected result of each header from this specification.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The bucket loop is model-checked in Murphi by ``model/murphi/bucket_ops.m``
+(the operations as messages) and ``model/murphi/bucket_pipeline.m`` (the
+pipeline cycle by cycle, with its tables, stalls and bypasses), which check
+ownership of each write slot, the data of every image, the order of
+operations on a word, the no-reorder rule across resets and enable changes,
+and freedom from deadlock.
+
+Bounded proof
+~~~~~~~~~~~~~
+
+The no-reorder rule is proved on the RTL of ``bucket_stage`` by a SymbiYosys
+bounded proof in ``formal/``, with ``SWEEP_WORDS`` and ``SWEEP_INTERVAL``
+shrunk and with resets and enable changes left free. Its depth is argued from
+the longest chain of events that leads to a member change (a start, the first
+pass and a whole second walk), as the reference Bounded Proof Depth describes
+in its sections on adequate depth and on cover probes.
+
+Testbench
+~~~~~~~~~
+
+The top-level testbench is self-checking and is written from the
+specification. Each run is selected by a plusarg, and sign-off runs them with
+``+period_ns=0.833``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=headers``
+     - Every key type, ELIs at every depth, label-7 words after the bottom
+       of stack, fragments and options, a 16-label stack without bottom of
+       stack, labels outside the local range
+   * - ``+test=weights``
+     - Weighted path choice, absent members, total weight zero
+   * - ``+test=sweep``
+     - Member changes only after an idle walk, restarts by ``rst_n`` and by
+       the enable, pending writes from AXI during lookups
+   * - ``+test=table_race``
+     - Four-state run with one LSP at full rate while its label, group and
+       path entries are rewritten, and AXI reads of group and bucket words
+       under one flow at full rate
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic and in each cycle of an AXI write and
+       read, and an access in the first cycle after it
+   * - ``+test=reset_axi``
+     - ``axi_aresetn`` alone with a request outstanding, then a read, and
+       the reset of the control registers
+   * - ``+test=reset_both``
+     - Both resets at their minimum lengths, together and in either order,
+       from a random state
+   * - ``+test=clock_phase``
+     - ``ctl_clk`` edges against a master clock formed from the
+       ``ctl_clken`` definition, after ``rst_n`` released on odd and even
+       core edges and after shift mode
+   * - ``+test=workload``
+     - Sustained traffic at one header per cycle, printing ``FIGURE
+       lookup_rate_gps`` and ``FIGURE latency_cycles`` and giving the
+       activity for power
+   * - ``+test=registers``
+     - Register map, reset values, unmapped addresses, staging and the
+       bucket write restriction
+   * - ``+test=random +seed=1``
+     - Random headers and AXI traffic against the reference model
