@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SIGNOFF_CONFIG = signoff/insch_ecmp.toml
+SIGNOFF_THREADS ?= 8
+
+include flow/flow.mk
+include flow/backend.mk
+include model/model.mk
+include scripts/signoff.mk
+
+.DEFAULT_GOAL := test
+
+.PHONY: test ci function early check-floorplan check-floorplan-fault xcheck formal signoff
+
+# continuous integration
+test: ci
+
+ci: function place early check-floorplan check-floorplan-fault
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(FLOW_BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_BUILD)/5_place.odb
+	CHECK_DB=$(FLOW_BUILD)/5_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same check on a damaged copy must fail
+check-floorplan-fault: $(FLOW_BUILD)/5_place.odb
+	openroad -no_init -no_splash -exit scripts/damage_floorplan.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/damaged.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check/damaged.log 2>&1; then \
+	    echo "floorplan check passed a damaged database"; exit 1; \
+	else \
+	    grep FAIL $(FLOW_BUILD)/check/damaged.log; \
+	fi
+
+# four-state simulation after reset
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -s x_check_tb -o build/xcheck/x_check.vvp tb/x_check_tb.v $(RTL_FILES) tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v $(XCHECK_CELLS)
+	vvp -n build/xcheck/x_check.vvp | tee build/xcheck/x_check.log
+	grep -q "X_CHECK PASS" build/xcheck/x_check.log
+
+formal:
+	$(MAKE) -C formal all faults
+
+# whole sign-off, outside continuous integration
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)

@@ -1,0 +1,275 @@
+# openroad -exit -no_init scripts/check_floorplan.tcl
+# env: CHECK_DB (placed database), CHECK_FLOW_DIR (flow scripts, default flow)
+# exits 1 on the first report with a failure, after printing every finding
+
+set db_file $::env(CHECK_DB)
+set flow_dir [expr {[info exists ::env(CHECK_FLOW_DIR)] ? $::env(CHECK_FLOW_DIR) : "flow"}]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - 2.0) > 0.02} {
+  fail "outline: die is $die_width x $die_height um, aspect $aspect, not 2:1"
+} else {
+  pass "outline: die $die_width x $die_height um, aspect [format %.3f $aspect]"
+}
+
+# utilization of cells, taps and macros over the core
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match "SDF*" [$master getName]]} {
+    lappend flops $inst
+  } elseif {[string match "DFF*" [$master getName]]} {
+    lappend plain_flops $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set minimum_utilization [expr {[info exists ::env(CHECK_MIN_UTIL)] ? $::env(CHECK_MIN_UTIL) : 47.0}]
+set maximum_utilization [expr {[info exists ::env(CHECK_MAX_UTIL)] ? $::env(CHECK_MAX_UTIL) : 70.0}]
+if {$utilization < $minimum_utilization || $utilization > $maximum_utilization} {
+  fail "utilization: [format %.1f $utilization]% outside $minimum_utilization to $maximum_utilization%"
+} else {
+  pass "utilization: [format %.1f $utilization]% of [format %.0f $core_area] um2"
+}
+
+# macros: one south row in lookup order, R0 or MY, pin channels
+set order {label_ram0 label_ram1 label_ram2 label_ram3 group_ram path_ram0 path_ram1 bucket_ram0 bucket_ram1 bucket_ram2 bucket_ram3}
+if {[llength $macros] != 11} {
+  fail "macros: [llength $macros] macros, expected 11"
+}
+set row {}
+foreach inst $macros {
+  set name [$inst getName]
+  set rank -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {[string match "*[lindex $order $index]*" $name]} {
+      set rank $index
+    }
+  }
+  set box [$inst getBBox]
+  lappend row [list $rank [$box xMin] $inst]
+  set orient [$inst getOrient]
+  if {$orient ne "R0" && $orient ne "MY"} {
+    fail "macros: $name is $orient, only R0 or MY keep the pins vertical"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    fail "macros: $name is [$inst getPlacementStatus], not fixed"
+  }
+  set top [expr {double([$box yMax] - [$core yMin]) / $dbu}]
+  set limit [expr {0.4 * [$core dy] / $dbu}]
+  if {$top > $limit} {
+    fail "keep-out: $name reaches [format %.1f $top] um, above the south 40% ([format %.1f $limit] um)"
+  }
+}
+set by_x [lsort -integer -index 1 $row]
+set ranks {}
+foreach entry $by_x {
+  lappend ranks [lindex $entry 0]
+}
+if {$ranks ne [lsort -integer $ranks] || [lsearch $ranks -1] >= 0} {
+  fail "macros: west to east order is $ranks, expected label, group, path, bucket"
+} else {
+  pass "macros: 11 in lookup order west to east"
+}
+
+# every pin edge faces a channel of 6 um or more
+set channel_min [expr {6.0 * $dbu}]
+for {set index 0} {$index < [llength $by_x]} {incr index} {
+  set inst [lindex [lindex $by_x $index] 2]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [$box xMin]
+    set neighbour [$core xMin]
+    if {$index > 0} {
+      set neighbour [[[lindex [lindex $by_x [expr {$index - 1}]] 2] getBBox] xMax]
+    }
+    set gap [expr {$edge - $neighbour}]
+  } else {
+    set edge [$box xMax]
+    set neighbour [$core xMax]
+    if {$index < [llength $by_x] - 1} {
+      set neighbour [[[lindex [lindex $by_x [expr {$index + 1}]] 2] getBBox] xMin]
+    }
+    set gap [expr {$neighbour - $edge}]
+  }
+  if {$gap < $channel_min} {
+    fail "channel: [$inst getName] pins face [format %.2f [expr {double($gap) / $dbu}]] um"
+  }
+}
+
+# pins: north in the parser's and editor's order, the rest south
+set north_order {}
+for {set bit 0} {$bit < 1024} {incr bit} {
+  lappend north_order "hdr_data\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend north_order "hdr_tag\[$bit\]"
+}
+lappend north_order hdr_valid res_valid
+for {set bit 0} {$bit < 96} {incr bit} {
+  lappend north_order "res_data\[$bit\]"
+}
+set north_x {}
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side south
+  if {$y > ([$die yMin] + [$die yMax]) / 2} {
+    set side north
+  }
+  set wanted south
+  if {[string match "hdr_*" $name] || [string match "res_*" $name]} {
+    set wanted north
+    set on_edge [expr {$y >= [$die yMax] - [$box dy]}]
+  } else {
+    set on_edge [expr {$y <= [$die yMin] + [$box dy]}]
+  }
+  if {$side ne $wanted || !$on_edge} {
+    incr wrong_side
+    if {$wrong_side <= 5} {
+      fail "pins: $name is not on the $wanted edge"
+    }
+  }
+  if {$wanted eq "north"} {
+    dict set north_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set previous -1
+set out_of_order 0
+foreach name $north_order {
+  if {![dict exists $north_x $name]} {
+    fail "pins: $name is missing"
+    continue
+  }
+  set x [dict get $north_x $name]
+  if {$x <= $previous} {
+    incr out_of_order
+    if {$out_of_order <= 5} {
+      fail "pins: $name stands west of the pin before it"
+    }
+  }
+  set previous $x
+}
+if {$wrong_side == 0 && $out_of_order == 0} {
+  pass "pins: [dict size $north_x] on the north edge in order, the rest on the south edge"
+}
+
+# scan chains: 16 from scan_in to scan_out, at most 500 flops, every flop on one
+if {[llength $plain_flops] > 0} {
+  fail "scan: [llength $plain_flops] flops without a scan twin"
+}
+set on_chain 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set done 0
+  while {!$done} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "SI" && [string match "SDF*" [[$inst getMaster] getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      set bterms [$net getBTerms]
+      set names {}
+      foreach bterm $bterms {
+        lappend names [$bterm getName]
+      }
+      if {[lsearch $names "scan_out\[$chain\]"] < 0} {
+        fail "scan: chain $chain ends at net [$net getName] before scan_out\[$chain\]"
+      }
+      set done 1
+    } else {
+      incr length
+      set se [[$next findITerm SE] getNet]
+      if {$se eq "NULL" || [$se getName] ne "scan_en"} {
+        fail "scan: [$next getName] SE is not on scan_en"
+      }
+      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL" || $length > 2000} {
+        fail "scan: chain $chain breaks after [$next getName]"
+        set done 1
+      }
+    }
+  }
+  incr on_chain $length
+  if {$length > 500} {
+    fail "scan: chain $chain has $length flops, more than 500"
+  }
+  puts "chain $chain: $length flops"
+}
+if {$on_chain != [llength $flops]} {
+  fail "scan: $on_chain flops on chains, [llength $flops] scan flops placed"
+} else {
+  pass "scan: $on_chain flops on 16 chains"
+}
+
+# routing layers in the flow's settings
+set layer_settings {}
+foreach script [glob -nocomplain $flow_dir/*.tcl] {
+  set handle [open $script]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {set_routing_layers.*-signal\s+(\S+)} $line -> layers]} {
+      lappend layer_settings $layers
+    }
+  }
+  close $handle
+}
+if {[llength $layer_settings] == 0} {
+  fail "layers: no set_routing_layers -signal in $flow_dir"
+}
+foreach layers $layer_settings {
+  if {![regexp {^M[12]-M7$} $layers]} {
+    fail "layers: signal routing on $layers, not up to M7"
+  }
+}
+if {[llength $layer_settings] > 0} {
+  pass "layers: signal routing on [lsort -unique $layer_settings]"
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL: $failures findings"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
