@@ -237,6 +237,7 @@ module insch_ecmp_tb;
   bit group_known [128];
   bit path_known [256];
   bit bucket_known [2048];
+  bit pending_known [2048];
   bit bucket_learn [2048];
   bit activity_known [2048];
   longint bucket_last_lookup [2048];
@@ -253,6 +254,7 @@ module insch_ecmp_tb;
     longint start_edge;
     longint end_edge;
     bit new_seen;
+    logic [7:0] old_known;
     int id;
   } transition_t;
   transition_t transitions[$];
@@ -271,6 +273,15 @@ module insch_ecmp_tb;
       TABLE_GROUP: return group_table[index];
       TABLE_PATH: return path_table[index];
       default: return bucket_table[index];
+    endcase
+  endfunction
+
+  function automatic bit table_known(input int table_id, input int index);
+    case (table_id)
+      TABLE_LABEL: return label_known[index];
+      TABLE_GROUP: return group_known[index];
+      TABLE_PATH: return path_known[index];
+      default: return 1;
     endcase
   endfunction
 
@@ -708,9 +719,12 @@ module insch_ecmp_tb;
   bit read_stage_known;
   logic [31:0] read_low_data;
   int read_low_word;
+  int read_learn_table;
+  int read_learn_index;
   bit read_low_quiet;
   longint read_low_edge;
   int bready_stall;
+  int write_skew;
   int rready_stall;
   longint transfer_count;
   longint slverr_count;
@@ -790,15 +804,20 @@ module insch_ecmp_tb;
     int own_id;
     int table_id;
     bit bready_now;
+    int aw_delay;
+    int w_delay;
 
     completed = 0;
     response = 2'b11;
     ctl_align();
     if (!axi_aresetn)
       return;
-    axi_awvalid = 1;
+    // a positive skew offers the data that many master cycles after the address, a negative one the reverse
+    aw_delay = write_skew < 0 ? -write_skew : 0;
+    w_delay = write_skew > 0 ? write_skew : 0;
+    axi_awvalid = aw_delay == 0;
     axi_awaddr = address;
-    axi_wvalid = 1;
+    axi_wvalid = w_delay == 0;
     axi_wdata = data;
     axi_wstrb = strobe;
     aw_done = 0;
@@ -857,18 +876,23 @@ module insch_ecmp_tb;
             transition_t record;
             old_value = table_value(table_id, index);
             new_value = {data, write_stage_known ? write_stage_data : 32'd0};
+            record.old_known = 8'hFF;
             if (region == REGION_BUCKET) begin
               mask = byte_mask({strobe, write_stage_known ? write_stage_strobe : 4'd0} & (ctrl_value[0] ? PENDING_BYTES : 8'hFF));
               new_value = (old_value & ~mask) | (new_value & mask);
               for (int slot = 0; slot < 4; slot++) begin
                 int bucket;
                 bucket = word_bucket(index, slot);
+                record.old_known[2*slot] = bucket_known[bucket];
+                record.old_known[2*slot + 1] = pending_known[bucket];
                 if (mask[16*slot +: 8] == 8'hFF) begin
                   bucket_known[bucket] = 1;
                   activity_known[bucket] = 1;
                 end
-                if (mask[16*slot + 8 +: 8] == 8'hFF)
+                if (mask[16*slot + 8 +: 8] == 8'hFF) begin
+                  pending_known[bucket] = 1;
                   pending_seen_edge[bucket] = cycle;
+                end
               end
             end
             record.table_id = table_id;
@@ -890,6 +914,14 @@ module insch_ecmp_tb;
           completed = 1;
           break;
         end
+      end
+      if (aw_delay > 0) begin
+        aw_delay--;
+        axi_awvalid = aw_delay == 0;
+      end
+      if (w_delay > 0) begin
+        w_delay--;
+        axi_wvalid = w_delay == 0;
       end
       if (accept_edge < 0 && cycle - start > HANDSHAKE_BOUND && cycle - last_core_reset_edge > HANDSHAKE_BOUND) begin
         fail($sformatf("write to %h not accepted within %0d cycles", address, HANDSHAKE_BOUND));
@@ -957,6 +989,17 @@ module insch_ecmp_tb;
         end else if (!core_reset_since(accept_edge - 1)) begin
           // a timed-out access has no effect
           set_table(table_id, index, transitions[transition_index].old_value);
+          if (table_id == TABLE_BUCKET)
+            for (int slot = 0; slot < 4; slot++) begin
+              int bucket;
+              bucket = word_bucket(index, slot);
+              if (!transitions[transition_index].old_known[2*slot]) begin
+                bucket_known[bucket] = 0;
+                activity_known[bucket] = 0;
+              end
+              if (!transitions[transition_index].old_known[2*slot + 1])
+                pending_known[bucket] = 0;
+            end
           transitions[transition_index].new_value = transitions[transition_index].old_value;
           transitions[transition_index].end_edge = cycle;
           write_stage_known = 0;
@@ -972,13 +1015,16 @@ module insch_ecmp_tb;
                                    input longint response_edge, input bit quiet);
     logic [63:0] model;
     logic [63:0] old_model;
+    logic [7:0] old_known;
     bit has_old;
     model = bucket_table[word];
     has_old = 0;
+    old_known = 8'hFF;
     for (int i = 0; i < transitions.size(); i++)
       if (transitions[i].table_id == TABLE_BUCKET && transitions[i].index == word && transitions[i].end_edge + 2 >= access_edge) begin
         has_old = 1;
         old_model = transitions[i].old_value;
+        old_known = transitions[i].old_known;
       end
     for (int slot = 0; slot < 4; slot++) begin
       int bucket;
@@ -990,13 +1036,19 @@ module insch_ecmp_tb;
       seen = value[16*slot +: 16];
       expected = model[16*slot +: 16];
       older = has_old ? old_model[16*slot +: 16] : expected;
-      if (!bucket_known[bucket]) begin
-        if (bucket_learn[bucket]) begin
-          model[16*slot +: 16] = seen;
-          bucket_known[bucket] = 1;
-        end
-        continue;
-      end
+
+      // a byte that no write has set since time 0 is taken from its first read
+      if (!bucket_known[bucket])
+        expected[7:0] = seen[7:0];
+      if (!pending_known[bucket])
+        expected[15:8] = seen[15:8];
+      if (!has_old)
+        older = expected;
+      if (!old_known[2*slot])
+        older[7:0] = seen[7:0];
+      if (!old_known[2*slot + 1])
+        older[15:8] = seen[15:8];
+
       ok = 0;
       if (seen[6:0] == expected[6:0] && seen[15:8] == expected[15:8])
         ok = 1;
@@ -1022,8 +1074,11 @@ module insch_ecmp_tb;
         fail($sformatf("bucket %0d read %h, model %h", bucket, seen, expected));
       if (ok && quiet && activity_known[bucket] && seen[7] != expected[7])
         fail($sformatf("bucket %0d activity %b, expected %b", bucket, seen[7], expected[7]));
-      if (ok)
+      if (ok) begin
         model[16*slot +: 16] = seen;
+        bucket_known[bucket] = 1;
+        pending_known[bucket] = 1;
+      end
       if (ok && seen[15])
         pending_seen_edge[bucket] = access_edge;
       if (sweep_possible || !quiet)
@@ -1099,8 +1154,10 @@ module insch_ecmp_tb;
     check_response($sformatf("read of %h", address), response,
                    (region >= REGION_LABEL && high) || region < REGION_LABEL ? EXPECT_OKAY : expect_response, accept_edge);
     if (response != 2'b00) begin
-      if (region >= REGION_LABEL && !high)
+      if (region >= REGION_LABEL && !high) begin
         read_stage_known = 0;
+        read_learn_table = -1;
+      end
       return;
     end
     case (region)
@@ -1122,6 +1179,9 @@ module insch_ecmp_tb;
         if (high) begin
           if (read_stage_known && data !== read_stage_data)
             fail($sformatf("high word read %h gave %h, staged %h", address, data, read_stage_data));
+          if (read_learn_table >= 0)
+            set_table(read_learn_table, read_learn_index, {data, read_low_data});
+          read_learn_table = -1;
           if (table_id == TABLE_BUCKET && read_low_word >= 0)
             check_bucket_word(read_low_word, {data, read_low_data}, read_low_edge, cycle, read_low_quiet);
           read_low_word = -1;
@@ -1131,7 +1191,13 @@ module insch_ecmp_tb;
           value = table_value(table_id, index);
           read_low_data = data;
           read_low_word = -1;
-          if (table_id == TABLE_BUCKET) begin
+          read_learn_table = -1;
+          if (table_id != TABLE_BUCKET && !table_known(table_id, index)) begin
+            // an entry never written is learned from this read and the high word that follows
+            read_learn_table = table_id;
+            read_learn_index = index;
+            read_stage_known = 0;
+          end else if (table_id == TABLE_BUCKET) begin
             read_low_word = index;
             read_low_quiet = quiet;
             read_low_edge = accept_edge;
@@ -1497,6 +1563,7 @@ module insch_ecmp_tb;
     read_stage_data = 0;
     read_stage_known = 1;
     read_low_word = -1;
+    read_learn_table = -1;
   endtask
 
   // settle entries whose last write has an undefined outcome
@@ -1679,6 +1746,46 @@ module insch_ecmp_tb;
     send(h);
     h = put_word(h, LABEL_DEPTH - 2, stack_entry(20'd7, 0, 64));
     send(h);
+
+    // every inner header kind at every bottom-of-stack position
+    for (int bottom = 0; bottom < LABEL_DEPTH; bottom++) begin
+      int start;
+      start = 4 * (bottom + 1);
+      for (int variant = 0; variant < 92; variant++) begin
+        logic [3:0] ihl;
+        logic [15:0] fragment;
+        logic [7:0] protocol;
+        h = random_window();
+        for (int i = 0; i <= bottom; i++)
+          h = put_word(h, i, stack_entry(i == 0 ? lsp : 20'h600 + i, i == bottom, 64));
+        ihl = 5;
+        fragment = 16'h4000;
+        protocol = 8'd6;
+        if (variant >= 16 && variant < 20)
+          ihl = 4'd5 ^ (4'd1 << (variant - 16));
+        if (variant >= 20 && variant < 36)
+          fragment = 16'd1 << (variant - 20);
+        if (variant >= 36 && variant < 44)
+          protocol = 8'd6 ^ (8'd1 << (variant - 36));
+        if (variant >= 44 && variant < 52)
+          protocol = 8'd17 ^ (8'd1 << (variant - 44));
+        if (variant == 52)
+          protocol = 8'd17;
+        if (variant < 54)
+          h = put_ipv4(h, start, ihl, fragment, protocol, $urandom, $urandom, $urandom, $urandom);
+        if (variant < 16)
+          h = put_byte(h, start, {4'(variant), 4'd5});
+        if (variant >= 54 && variant < 74)
+          h = put_ipv6(h, start, 20'd1 << (variant - 54), (variant % 2) ? 8'd17 : 8'd58,
+                       {$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom}, $urandom, $urandom);
+        if (variant >= 74)
+          h = put_ipv6(h, start, 0, variant == 74 ? 8'd6 : variant == 75 ? 8'd17 :
+                       variant < 84 ? 8'd6 ^ (8'd1 << (variant - 76)) : 8'd17 ^ (8'd1 << (variant - 84)),
+                       {$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom}, $urandom, $urandom);
+        send(h);
+      end
+      drain();
+    end
 
     // drops
     send(ipv4_flow(STANDARD_BASE - 1, 2, 0, 6));
@@ -1887,6 +1994,41 @@ module insch_ecmp_tb;
     drain();
     for (int word = 0; word < 68; word += 3)
       read64(bucket_address(word), value);
+
+    // on every bucket macro a sweep restart moves nothing in its first pass and every idle pending bucket in the second
+    interval = 20;
+    walk = WALK_WORDS * interval;
+    program_control(2'b00);
+    write32(16'h0008, interval);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [63:0] buckets;
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [6:0] member;
+        member = $urandom;
+        buckets[16*slot +: 16] = {1'b1, member ^ 7'(1 + $urandom % 127), 1'b0, member};
+      end
+      write64(bucket_address(8 + lane), buckets, 8'hFF);
+    end
+    program_control(2'b11);
+    start_edge = sweep_start_edge;
+    while (cycle < start_edge + walk + 8 * interval + 200) begin
+      step(100);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [63:0] written;
+        written = bucket_table[8 + lane];
+        read64(bucket_address(8 + lane), value);
+        for (int slot = 0; slot < 4; slot++) begin
+          logic [15:0] seen;
+          seen = value[16*slot +: 16];
+          if (read_low_edge < start_edge + walk - 24 && seen[15] !== 1'b1)
+            fail($sformatf("word %0d bucket slot %0d moved %0d cycles after the sweep restart, walk is %0d",
+                           8 + lane, slot, read_low_edge - start_edge, walk));
+          if (read_low_edge > start_edge + walk + 8 * interval && (seen[15] !== 1'b0 || seen[6:0] !== written[16*slot + 8 +: 7])
+              && written[16*slot + 15])
+            fail($sformatf("word %0d bucket slot %0d did not move in the second pass: %h", 8 + lane, slot, seen));
+        end
+      end
+    end
     program_control(2'b01);
   endtask
 
@@ -2267,8 +2409,59 @@ module insch_ecmp_tb;
       fail($sformatf("read of %h gave %h, expected %h", address, data, expected));
   endtask
 
+  // ARVALID stays high across the first handshake with the second address, so the second read waits in the channel
+  task automatic read_back_to_back(input logic [15:0] first_address, input logic [15:0] second_address,
+                                   output logic [31:0] first_data, output logic [31:0] second_data);
+    int accepted;
+    int answered;
+    longint start;
+    while (read_owner)
+      step();
+    read_owner = 1;
+    first_data = 0;
+    second_data = 0;
+    ctl_align();
+    axi_arvalid = 1;
+    axi_araddr = first_address;
+    axi_rready = 1;
+    accepted = 0;
+    answered = 0;
+    start = cycle;
+    while (answered < 2 && cycle - start < 2 * HANDSHAKE_BOUND) begin
+      ctl_step();
+      if (hs_edge == cycle) begin
+        if (hs_ar) begin
+          accepted++;
+          transfer_count++;
+          if (accepted == 1)
+            axi_araddr = second_address;
+          else
+            axi_arvalid = 0;
+        end
+        if (hs_r) begin
+          if (hs_rresp !== 2'b00)
+            fail($sformatf("back-to-back read %0d gave response %b", answered, hs_rresp));
+          if (answered == 0)
+            first_data = hs_rdata;
+          else
+            second_data = hs_rdata;
+          answered++;
+        end
+      end
+    end
+    axi_arvalid = 0;
+    if (accepted != 2 || answered != 2)
+      fail($sformatf("back-to-back reads of %h and %h: %0d accepted, %0d answered", first_address, second_address,
+                     accepted, answered));
+    read_stage_known = 0;
+    read_low_word = -1;
+    read_learn_table = -1;
+    read_owner = 0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] low_data;
     logic [63:0] value;
     logic [1:0] response;
     bit completed;
@@ -2292,6 +2485,16 @@ module insch_ecmp_tb;
     end
     write32(16'h0005, 32'h000ABCDE);
     expect_read(16'h0006, 32'h000ABCDE);
+
+    // write address and data in different cycles, in both orders
+    for (int skew = -3; skew <= 3; skew++) begin
+      write_skew = skew;
+      write32(16'h0008, 16'h0100 + skew);
+      read32(16'h0008, data);
+      write64(label_address(20 + skew), {$urandom, $urandom}, 8'hFF);
+      read64(label_address(20 + skew), value);
+    end
+    write_skew = 0;
     write32(16'h0000, 0);
     write32(16'h0004, {12'd0, STANDARD_BASE});
 
@@ -2319,6 +2522,19 @@ module insch_ecmp_tb;
     read64(path_address(255), value);
     read64(bucket_address(0), value);
     read64(bucket_address(511), value);
+
+    // entries that were never written keep their contents through both resets
+    read64(label_address(100), value);
+    read64(group_address(50), value);
+    read64(path_address(150), value);
+    read64(bucket_address(300), value);
+    core_reset();
+    axi_reset();
+    read64(label_address(100), value);
+    read64(group_address(50), value);
+    read64(path_address(150), value);
+    read64(bucket_address(300), value);
+
     for (int i = 0; i < 24; i++) begin
       int table_id;
       int index;
@@ -2362,6 +2578,14 @@ module insch_ecmp_tb;
     read64(label_address(11), value);
     if (value !== 64'h9999_AAAA_0000_0000)
       fail($sformatf("commit after axi_aresetn gave %h", value));
+
+    // a second read offered right after the first handshake
+    read_back_to_back(label_address(11), label_address(11) + 4, data, low_data);
+    if ({low_data, data} !== 64'h9999_AAAA_0000_0000)
+      fail($sformatf("back-to-back low and high reads gave %h", {low_data, data}));
+    read_back_to_back(16'h0008, 16'h0000, data, low_data);
+    if (data !== {16'd0, interval_value} || low_data !== {30'd0, ctrl_value})
+      fail($sformatf("back-to-back register reads gave %h %h", data, low_data));
     write32(16'h0004, {12'd0, STANDARD_BASE});
 
     // bucket strobes, then the byte restriction while lookups are enabled
@@ -2407,6 +2631,7 @@ module insch_ecmp_tb;
       traffic_rate = ($urandom % 3 == 0) ? 100 : $urandom % 100;
       bready_stall = ($urandom % 4 == 0) ? 30 : 0;
       rready_stall = ($urandom % 4 == 0) ? 30 : 0;
+      write_skew = ($urandom % 4 == 0) ? int'($urandom % 9) - 4 : 0;
       case (action)
         0: write64(label_address(lsp_offsets[$urandom % 8]), label_entry(1, $urandom % 8), 8'hFF);
         1: begin
@@ -2482,6 +2707,7 @@ module insch_ecmp_tb;
     end
     bready_stall = 0;
     rready_stall = 0;
+    write_skew = 0;
     traffic_rate = 0;
     drain();
   endtask
@@ -2629,8 +2855,10 @@ module insch_ecmp_tb;
     write_stage_known = 0;
     read_stage_known = 0;
     read_low_word = -1;
+    read_learn_table = -1;
     bready_stall = 0;
     rready_stall = 0;
+    write_skew = 0;
     write_owner = 0;
     write_request = 0;
     write_complete = 0;
@@ -2651,6 +2879,7 @@ module insch_ecmp_tb;
     end
     for (int b = 0; b < 2048; b++) begin
       bucket_known[b] = 0;
+      pending_known[b] = 0;
       bucket_learn[b] = 0;
       activity_known[b] = 0;
       bucket_last_lookup[b] = -1;
