@@ -1,11 +1,11 @@
-# functional mode, times in ps and loads in fF
+# times in ps, loads in fF
 
 # core clock
 create_clock -name core_clk -period 833 [get_ports clk]
 
 # control clock
 # ctl_clk is defined on the output pin of the gate cell inside clock_divider, because the gate passes
-# only the core edges that ctl_clken selects and the layout is timed flat. The gate passes whole core
+# only the core edges that ctl_clken selects and the layout is timed flat. the gate passes whole core
 # pulses, so the high phase stays one core half period while the period doubles.
 create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *clock_divider*] -filter "direction == output"]

@@ -1,4 +1,4 @@
-# scan shift mode, times in ps and loads in fF
+# times in ps, loads in fF
 
 # scan clock
 create_clock -name scan_clk -period 10000 [get_ports clk]

@@ -21,9 +21,9 @@ if {$length > $chain_limit} {
 }
 set main_clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $domains] 0]
 
-# Flops are cut into vertical stripes of equal count from west to east, one chain each. A chain
+# flops are cut into vertical stripes of equal count from west to east, one chain each. a chain
 # climbs the west half of its stripe and comes back down the east half, so that it starts and
-# ends near the south edge. Flops of the control clock come last in their chain, so that each
+# ends near the south edge. flops of the control clock come last in their chain, so that each
 # chain changes clock at most once.
 set by_x [lsort -integer -index 1 $flops]
 set order {}
@@ -44,7 +44,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # stitching
-# scan_out is tied low in the RTL. Each scan output leaves its tie, and the buffer that synthesis
+# scan_out is tied low in the RTL. each scan output leaves its tie, and the buffer that synthesis
 # put behind it, and joins the output of the last flop of its chain.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(FLOW_BUILD)/reports/scan_chains.txt w]

@@ -28,8 +28,8 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # outline
-# The die is exactly twice as wide as it is high. The core keeps a margin of eight rows (2.16 um)
-# on every side, which puts its south edge on the M4 track grid of the macro pins. Its height
+# the die is exactly twice as wide as it is high. the core keeps a margin of eight rows (2.16 um)
+# on every side, which puts its south edge on the M4 track grid of the macro pins. its height
 # is solved from (2h - 2m)(h - 2m) = core area.
 set row_height 0.270
 set site_width 0.054

@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
@@ -74,7 +75,7 @@ floorplan: $(FLOW_BUILD)/4_2_pdn.odb
 place: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.png
 
 # content signatures
-# Each stage reruns when the text of its scripts and inputs or its settings change, not on a
+# each stage reruns when the text of its scripts and inputs or its settings change, not on a
 # new time stamp alone.
 # $(call flow_signature,stage,files,settings)
 define flow_signature

@@ -39,9 +39,9 @@ if {$all_macros != [llength $lookup_order]} {
 }
 
 # row along the south edge
-# The pins of fakeregfile_128x64 lie on its west edge in M4, so a macro in MY faces east and one in
-# R0 faces west. Pairs face each other across a shared pin channel and stand back to back with
-# their neighbours. The group table faces the gap, which takes the south pins and the control logic.
+# the pins of fakeregfile_128x64 lie on its west edge in M4, so a macro in MY faces east and one in
+# R0 faces west. pairs face each other across a shared pin channel and stand back to back with
+# their neighbours. the group table faces the gap, which takes the south pins and the control logic.
 set orientations {MY R0 MY R0 MY MY R0 MY R0 MY R0}
 set gap_after group_ram
 set minimum_gap 24.0
@@ -54,7 +54,7 @@ for {set i 1} {$i < [llength $macros]} {incr i} {
     set east [lindex $orientations $i]
     if {$west eq "MY" && $east eq "R0"} { incr channels }
 }
-# Channels take what the gap leaves, up to 14 um and no less than 6 um.
+# channels take what the gap leaves, up to 14 um and no less than 6 um.
 set free [expr {$core_right - $core_left - [llength $macros] * $macro_width}]
 set channel [expr {min(14.0, floor(($free - $minimum_gap) / $channels / 0.054) * 0.054)}]
 if {$channel < 6.0} {
@@ -88,7 +88,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # keep-outs
-# Rows within 2 um of a macro are cut, so no cell sits against its edge. The pin channels get soft
+# rows within 2 um of a macro are cut, so no cell sits against its edge. the pin channels get soft
 # blockages, so that global placement leaves them to the buffers that repair puts on macro nets.
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo

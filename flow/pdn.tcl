@@ -10,26 +10,35 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2, straps on M5 and M6 over cells and macros, and a mesh on M8 and M9 that
-# carries the block's supply pins. Signals stop at M7, which the grid crosses only with vias.
+# rails on M1 and M2, straps on M5 and M6 over cells and macros, and a mesh on M8 and M9 that
+# carries the block's supply pins. M6 and M8 run the same way, so narrow M7 straps join them.
+# the pitches hold the static drop near 2.5% with 0.3 W of cells and 9.6 mW a macro (its own
+# clock power and the 3 mW of the limits), and the mesh is spread to reach both core edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set mesh_pair [expr {1.6 + 0.8 + 1.6}]
+set m8_pitch [expr {floor((double([$core dy]) / $dbu - 1.0 - $mesh_pair) / 7 / 0.08) * 0.08}]
+set m9_pitch [expr {floor((double([$core dx]) / $dbu - 1.0 - $mesh_pair) / 14 / 0.08) * 0.08}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $m8_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $m9_pitch -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M8 runs parallel to M6, so it is reached from the crossing M5 straps by via stacks. The default
-# arrays in those stacks stand closer than the V6 and V7 spacing rules, and those between M8 and
-# M9 break the V8 rule, so both connections get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# the default via arrays between M6 and M7 stand closer than the V6 spacing rule, and those
+# between M8 and M9 break the V8 rule, so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
-# The macros bring their supply as M4 stripes, which the M5 straps of the core grid cross.
+# the macros bring their supply as M4 stripes, which the M5 straps of the core grid cross.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

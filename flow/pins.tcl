@@ -15,7 +15,7 @@ proc bus {name width} {
     return $bits
 }
 
-# Pins go on the M5 and M7 tracks, alternating between the two layers, so that neighbours on one
+# pins go on the M5 and M7 tracks, alternating between the two layers, so that neighbours on one
 # layer stand at least two pin steps apart.
 proc place_edge {pins left right y} {
     set layers {M5 M7}
@@ -40,7 +40,7 @@ set north_report [place_edge $north \
     [expr {double([$core xMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}] $die_top]
 
 # south edge, in the gap of the macro row
-# The gap is found as the widest space between macros along the south edge.
+# the gap is found as the widest space between macros along the south edge.
 set edges {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -19,14 +19,13 @@ source flow/chains.tcl
 write_db $build/5_2_chains.odb
 
 # electrical repair
-# Repair leaves nets under case analysis alone, so scan_en is freed while ports and nets are
-# buffered, and held low again for the timing reports below. Every tied pin gets its own tie
-# cell, since repair doesn't buffer constant nets either.
+# repair leaves nets under case analysis alone, so scan_en is freed while ports and nets are
+# buffered, and held low again for the timing reports below.
 unset_case_analysis [get_ports scan_en]
 
 # constant outputs
-# Synthesis drives each tied output through a buffer, which repair leaves wherever global
-# placement put it. It is moved to its pin, so that its own tie and its wire stay short.
+# synthesis drives each tied output through a buffer, which repair leaves wherever global
+# placement put it. it is moved to its pin, so that its own tie and its wire stay short.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
@@ -47,6 +46,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# every tied pin gets its own tie cell, since repair doesn't buffer constant nets either
 foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 0.5 $library/$cell/$port

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # scan flops
 # OpenROAD's scan_replace crashes on this kit, so every DFFHQN is replaced by its SDFH twin here.
-# The twins differ in pin count and odb can't swap their masters, so a new instance takes the old
+# the twins differ in pin count and odb can't swap their masters, so a new instance takes the old
 # name and connections. SDFH with SE low stores D and drives QN like DFFHQN, so the function holds.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0

@@ -22,7 +22,7 @@ chformal -remove
 opt -purge
 
 # register names
-# Flops are named after the register bit that they hold before mapping, so that equivalence
+# flops are named after the register bit that they hold before mapping, so that equivalence
 # and scan reports can match them with the RTL.
 splitnets
 yosys rename -wire t:*DFF*

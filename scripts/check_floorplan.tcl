@@ -194,38 +194,112 @@ if {$wrong_side == 0 && $out_of_order == 0} {
 }
 
 # scan chains: 16 from scan_in to scan_out, at most 500 flops, every flop on one
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match "BUF*" $name] || [string match "INV*" $name] || [string match "HB*" $name]}]
+}
+
+# sinks of a net, looking through buffers and inverters
+proc net_sinks {net} {
+  set sinks {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [list pin $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# the port that drives a net, looking back through buffers and inverters
+proc net_source {net} {
+  for {set step 0} {$step < 50} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 if {[llength $plain_flops] > 0} {
   fail "scan: [llength $plain_flops] flops without a scan twin"
 }
+set enable_fault 0
+foreach inst $flops {
+  set se [[$inst findITerm SE] getNet]
+  if {$se eq "NULL" || [net_source $se] ne "scan_en"} {
+    incr enable_fault
+    if {$enable_fault <= 5} {
+      fail "scan: [$inst getName] SE is not driven from scan_en"
+    }
+  }
+}
 set on_chain 0
 for {set chain 0} {$chain < 16} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan: scan_in\[$chain\] is missing or unconnected"
+    continue
+  }
+  set net [$bterm getNet]
   set length 0
   set done 0
   while {!$done} {
     set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "SI" && [string match "SDF*" [[$inst getMaster] getName]]} {
-        set next $inst
+    set ends 0
+    foreach sink [net_sinks $net] {
+      if {[lindex $sink 0] eq "pin" && [lindex $sink 2] eq "SI" && [string match "SDF*" [[[lindex $sink 1] getMaster] getName]]} {
+        if {$next ne ""} {
+          fail "scan: chain $chain forks at net [$net getName]"
+        }
+        set next [lindex $sink 1]
+      }
+      if {[lindex $sink 0] eq "port" && [lindex $sink 1] eq "scan_out\[$chain\]"} {
+        set ends 1
       }
     }
     if {$next eq ""} {
-      set bterms [$net getBTerms]
-      set names {}
-      foreach bterm $bterms {
-        lappend names [$bterm getName]
-      }
-      if {[lsearch $names "scan_out\[$chain\]"] < 0} {
+      if {!$ends} {
         fail "scan: chain $chain ends at net [$net getName] before scan_out\[$chain\]"
       }
       set done 1
     } else {
       incr length
-      set se [[$next findITerm SE] getNet]
-      if {$se eq "NULL" || [$se getName] ne "scan_en"} {
-        fail "scan: [$next getName] SE is not on scan_en"
-      }
       set net [[$next findITerm QN] getNet]
       if {$net eq "NULL" || $length > 2000} {
         fail "scan: chain $chain breaks after [$next getName]"
@@ -241,8 +315,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 if {$on_chain != [llength $flops]} {
   fail "scan: $on_chain flops on chains, [llength $flops] scan flops placed"
-} else {
-  pass "scan: $on_chain flops on 16 chains"
+} elseif {$enable_fault == 0} {
+  pass "scan: $on_chain flops on 16 chains, every SE from scan_en"
 }
 
 # routing layers in the flow's settings
