@@ -29,3 +29,23 @@ reason = "scan flops replace the plain flops and the chains are stitched after g
 what = "constant_output"
 names = ["res_data[11]"]
 reason = "the top bit of the member link is reserved and reads 0, because bucket members are seven bits"
+
+[[coverage.exclude]]
+module = "control"
+text = ["default: begin"]
+reason = "state is only ever loaded with one of the seven named codes, so code 7 never occurs"
+
+[[coverage.exclude]]
+module = "control"
+text = ["if (read_taken)"]
+reason = "arready is high in the first COLLECT_READ cycle and a master must hold ARVALID until the handshake, so only an AXI-illegal master stays in COLLECT_READ"
+
+[[coverage.exclude]]
+module = "control"
+text = ["else if (request_issue)"]
+reason = "a transfer starts only while access_busy and acknowledge are low, and only a core reset raises them again before EXECUTE, which sets fault and takes the response arm instead"
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_data"]
+reason = "the key reaches header byte 4 x LABEL_DEPTH + 43 at most, and the traffic class and TTL fields of labels are not used, so later header bytes and those bits are left unread"

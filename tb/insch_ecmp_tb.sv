@@ -806,6 +806,11 @@ module insch_ecmp_tb;
     bit bready_now;
     int aw_delay;
     int w_delay;
+    longint first_half_edge;
+    bit half_at_catch;
+    bit straddle;
+    bit caught;
+    int expect_now;
 
     completed = 0;
     response = 2'b11;
@@ -824,6 +829,7 @@ module insch_ecmp_tb;
     w_done = 0;
     start = cycle;
     accept_edge = -1;
+    first_half_edge = -1;
     own_id = -1;
     region = address_region(address, index, high);
     table_id = region - REGION_LABEL;
@@ -840,6 +846,8 @@ module insch_ecmp_tb;
         return;
       end
       if (hs_edge == cycle) begin
+        if ((hs_aw || hs_w) && first_half_edge < 0)
+          first_half_edge = cycle;
         if (hs_aw)
           aw_done = 1;
         if (hs_w)
@@ -942,18 +950,30 @@ module insch_ecmp_tb;
     if (response == 2'b10)
       slverr_count++;
 
+    // a write whose address and data straddle the master edge that first sees the core reset was caught by it
+    half_at_catch = first_half_edge < accept_edge && !rst_at[(first_half_edge - 1) % RING];
+    straddle = 0;
+    for (longint e = first_half_edge - 1; e < accept_edge - 1; e++)
+      if (!rst_at[e % RING])
+        straddle = 1;
+    caught = straddle || core_reset_since(accept_edge - 1);
+
     // response rules and model update
+    expect_now = (region >= REGION_LABEL && !high) ? EXPECT_OKAY : expect_response;
+    if (half_at_catch)
+      expect_now = EXPECT_SLVERR;
+    else if (straddle)
+      expect_now = EXPECT_ANY;
     if (region == REGION_UNMAPPED) begin
       if (response !== 2'b10)
         fail($sformatf("write to unmapped %h gave %b", address, response));
     end else begin
-      check_response($sformatf("write to %h", address), response,
-                     (region >= REGION_LABEL && !high) ? EXPECT_OKAY : expect_response, accept_edge);
+      check_response($sformatf("write to %h", address), response, expect_now, accept_edge);
     end
     if (region == REGION_CTRL && response == 2'b00 && !data[1])
       sweep_stop_edge = cycle;
     if (region == REGION_CTRL || region == REGION_BASE) begin
-      if (response == 2'b00 || !core_reset_since(accept_edge - 1)) begin
+      if (response == 2'b00 || !caught) begin
         if (region == REGION_CTRL)
           ctrl_unsure_until = cycle;
         else
@@ -986,7 +1006,7 @@ module insch_ecmp_tb;
           write_stage_data = 0;
           write_stage_strobe = 0;
           write_stage_known = 1;
-        end else if (!core_reset_since(accept_edge - 1)) begin
+        end else if (!caught) begin
           // a timed-out access has no effect
           set_table(table_id, index, transitions[transition_index].old_value);
           if (table_id == TABLE_BUCKET)
@@ -1468,6 +1488,17 @@ module insch_ecmp_tb;
   localparam int OFFSET_ZERO_WEIGHTS = 7;
   localparam int OFFSET_INVALID_PATH = 8;
 
+  // a random window whose top label misses the local range of every base in use, so that no unwritten entry is read
+  function automatic logic [1023:0] foreign_window();
+    logic [1023:0] h;
+    logic [31:0] word;
+    h = random_window();
+    word = header_word(h, 0);
+    while (word[31:12] - STANDARD_BASE < 20'd512 || word[31:12] - base_value < 20'd512 || word[31:12] - base_previous < 20'd512)
+      word[31:12] = $urandom;
+    return put_word(h, 0, word);
+  endfunction
+
   task automatic write_bucket_words(input int first_bucket, input int last_bucket);
     int words[$];
     bit listed [512];
@@ -1801,7 +1832,7 @@ module insch_ecmp_tb;
     // every LSP, random windows, back to back and with gaps
     for (int i = 0; i < 600; i++) begin
       if (i % 4 == 3)
-        h = random_window();
+        h = foreign_window();
       else
         h = random_flow(STANDARD_BASE + lsp_offsets[i % 8]);
       if (i % 10 == 9)
@@ -2687,7 +2718,7 @@ module insch_ecmp_tb;
         end
         13: begin
           for (int i = 0; i < 8; i++)
-            send(random_window());
+            send(foreign_window());
           send(ipv4_flow(STANDARD_BASE + OFFSET_INVALID_PATH, 1, 0, 6));
           send(ipv4_flow(STANDARD_BASE + OFFSET_ZERO_WEIGHTS, 1, 0, 6));
         end
