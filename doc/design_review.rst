@@ -5,8 +5,9 @@ The design was checked before implementation by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case and is fixed in the
-specification. Rows R1 to R4 come from a second check of the same kind.
-Bench runs are named by their ``+test`` plusarg.
+specification. Rows R1 to R4 come from a second check of the same kind. The
+last column names the bench run (by its ``+test`` plusarg), model, proof task
+or run record that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - An ELI counts only where no bottom-of-stack bit is set at or before
        it.
-     - ``test=headers``
+     - ``+test=headers``
    * - DR2
      - With one LSP at full rate, a rewrite of its label or group entry
        meets a lookup of the same word at one edge. The macro returns X, and
@@ -33,7 +34,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The write goes to the macro at once, and a lookup that reads the word
        at that edge takes the write data.
-     - ``test=table_race``
+     - ``+test=table_race``, ``make xcheck``
    * - DR3
      - Every lookup reads the group macro, so an AXI read of it never found
        a free cycle, and one flow at full rate did the same to its bucket
@@ -43,7 +44,7 @@ Bench runs are named by their ``+test`` plusarg.
        the first free cycle. After 64 core cycles without a slot the access
        ends with SLVERR and no effect. Disabled and dropped lookups read no
        macro.
-     - ``test=table_race``
+     - ``+test=table_race``
    * - DR4
      - A bucket write waits for a slot, ``axi_aresetn`` is pulsed, and a
        label read follows. The read took the write's acknowledge and
@@ -51,7 +52,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - After ``axi_aresetn`` the slave accepts nothing until the outstanding
        request has completed in the core, and that request gets no response.
-     - ``test=reset_axi``
+     - ``+test=reset_axi``
    * - DR5
      - ``rst_n`` alone reset the control registers, so an accepted read never
        raised RVALID and a held VALID fell without a handshake. With the
@@ -61,7 +62,7 @@ Bench runs are named by their ``+test`` plusarg.
      - The AXI channel state resets with ``axi_aresetn`` only. A transfer
        caught by ``rst_n`` completes with SLVERR, and ready is low during
        ``rst_n``. ``ctl_clk`` follows ``ctl_clken`` in functional mode.
-     - ``test=reset_core``
+     - ``+test=reset_core``
    * - DR6
      - ``ctl_clk`` was divided from the release of ``rst_n``. Released on an
        odd core edge, it ran half a control period off the AXI master and
@@ -69,23 +70,25 @@ Bench runs are named by their ``+test`` plusarg.
        the same.
      - serious
      - The chip's clock controller sets the phase through ``ctl_clken``.
-     - ``test=clock_phase``
+     - ``+test=clock_phase``
    * - DR7
      - The sweep saw a bucket active, then ``rst_n`` restarted the walk at
        word 0, and the bucket moved a few cycles after its flow's last
        packet.
      - serious
      - After every start of the sweep the first visit of each word only
-       clears activity. Intervals count from the completed step.
-     - ``model/murphi/bucket_pipeline.m``, ``formal/bucket_order.sby``,
-       ``test=sweep``
+       clears activity. The interval counts from the issue of the previous
+       step, and the first-pass flag travels with each step.
+     - ``model/murphi/bucket_pipeline.m``, proof task ``order`` and its
+       fault task ``fault_first``, ``+test=sweep``
    * - DR8
      - The multiply, eight compares, the pick and the path address add in
        one cycle came to about 1,090 ps against about 670 ps at SS.
      - serious
      - The point is registered in cycle 7, compare and pick move to cycle 8,
        and path base + i is formed in cycle 6. Latency is 16.
-     - ``runs/trial_place.rst``
+     - Trial netlist through placement, section Timing at placement (WNS
+       +66.6 ps at SS with scan, the clock gate and OCV)
    * - DR9
      - A macro clock lead of 40 ps at SS is 21 ps at FF. With the macro's
        55 ps hold, 32 ps of flop clock-to-output and the hold uncertainty,
@@ -93,7 +96,7 @@ Bench runs are named by their ``+test`` plusarg.
        ECO, more than the ECO's cell budget could repair.
      - serious
      - The lead is at least 40 ps at FF (about 75 ps at SS).
-     - first full pass, open
+     - open: first full pass
    * - DR10
      - The cycle budget left out the flop's 67 ps clock-to-output and up to
        24 ps of setup. The real budget is about 670 ps, and cycle 3 came to
@@ -102,7 +105,8 @@ Bench runs are named by their ``+test`` plusarg.
      - The budget is about 670 ps, and cycles 2, 3 and 14 are checked
        against it. The inner-header checks are formed in cycle 2 for every
        candidate offset.
-     - ``runs/trial_place.rst``
+     - Trial netlist through placement, section Timing at placement (WNS
+       +66.6 ps at SS with scan, the clock gate and OCV)
    * - DR11
      - Free-running macro clocks draw about 6.5 mW per macro, more than the
        3 mW that the IR target assumes.
@@ -110,32 +114,33 @@ Bench runs are named by their ``+test`` plusarg.
      - Sign-off adds the 3 mW to the macro view's own clock power, so the
        figure is conservative, and the grid is sized for it. The macro
        clocks may be gated by their port enables.
-     - first full pass, open
+     - open: first full pass
    * - DR12
      - A valid group with every weight 0 has total and point 0, no prefix
        sum exceeds the point, and a plain encoder picked an absent member.
      - minor
      - A total of 0 drops with reason 5.
-     - ``test=weights``
+     - ``+test=weights``
    * - DR13
      - A header in flight at ``rst_n`` gives no result, which contradicted
        one result for every header.
      - minor
      - The integration notes state which headers give no result.
-     - ``test=reset_core``
+     - ``+test=reset_core``
    * - DR14
      - Sixteen 20-bit labels fill the 320-bit key and leave no room for the
        key type.
      - minor
      - The stack key leaves out the top label (15 labels, 300 bits) and
        adds a 4-bit key type.
-     - ``test=headers``
+     - ``+test=headers``
    * - DR15
      - The first outline of 21,220 um2 gave 43% utilization, not 48%.
      - minor
-     - About 195 by 97 um until trial synthesis sets the outline from the
-       cell area.
-     - ``runs/trial_place.rst``
+     - The flow sizes the outline from the synthesized cell area at 48%
+       utilization.
+     - Trial netlist through placement, section Sizing (outline from
+       synthesis)
    * - R1
      - With ``ctl_clken`` high between core edges 0 and 1, the master clocks
        at edge 1. A registered enable opened the gate at edge 2, so the
@@ -144,7 +149,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The clock gate's enable is ``ctl_clken`` straight from the port,
        sampled by the gate's own latch.
-     - ``test=clock_phase``
+     - ``+test=clock_phase``
    * - R2
      - The pending member straddled two bytes, so software setting a pending
        member wrote back a stale activity 0 after a packet had set it, and
@@ -154,7 +159,7 @@ Bench runs are named by their ``+test`` plusarg.
      - Pending member and pending valid share the high byte of each bucket,
        member and activity the low byte. While lookups are enabled, AXI
        writes change only the high bytes.
-     - ``test=registers``, ``test=sweep``
+     - ``+test=registers``, ``+test=sweep``
    * - R3
      - No reset was assigned to ``CTRL``, ``LABEL_BASE`` and
        ``SWEEP_INTERVAL``. After ``axi_aresetn`` alone forwarding either
@@ -163,7 +168,7 @@ Bench runs are named by their ``+test`` plusarg.
      - ``axi_aresetn`` resets every control register, so lookups are
        disabled and the sweep is off until software sets ``CTRL``.
        ``rst_n`` alone keeps them.
-     - ``test=reset_axi``, ``test=reset_core``
+     - ``+test=reset_axi``, ``+test=reset_core``
    * - R4
      - With ``ctl_clk`` at core edges 0, 2 and 4 and ``rst_n`` falling after
        edge 0, ``table_access`` was in reset from edge 1 while the
@@ -173,6 +178,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The ready outputs are registered low at the first ``ctl_clk`` edge
        that sees the core reset, and ``table_access`` enters reset one core
-       edge later. A transfer accepted at that edge completes with SLVERR.
+       edge later. Every transfer not yet answered at that edge completes
+       with SLVERR.
        The minimum length of ``rst_n`` covers this delay.
-     - ``test=reset_core``
+     - ``+test=reset_core``

@@ -21,7 +21,9 @@ core cycle, and it must never be high in two consecutive core cycles in
 functional mode, because the control domain is timed at 1,666 ps. The input
 is sampled by the latch of the block's clock gate and is not registered, so
 the block's ``ctl_clk`` rises at the same core edges as the master's clock,
-also after a reset or shift mode. It must keep toggling while either reset is
+also after a reset or shift mode. The gate passes whole core pulses, so
+``ctl_clk`` is high for 416.5 ps after each core edge that it passes, and its
+period is 1,666 ps. It must keep toggling while either reset is
 asserted, because both resets are sampled by clocked registers and the
 control side must see ``rst_n`` at a ``ctl_clk`` edge.
 
@@ -41,11 +43,13 @@ overlap.
      - Reason
    * - ``rst_n``
      - 8 consecutive core edges
-     - The control side sees the reset at the first or second core edge and
-       lowers the AXI ready outputs, and ``table_access`` enters reset one
-       core edge later. With 8 edges, ``table_access`` is held in reset for
-       at least six core edges, and the pipeline valid bits, the bucket loop
-       and the sweep are cleared well before ``rst_n`` rises.
+     - The control side sees the reset at the first or second core edge
+       after ``rst_n`` is first sampled low and registers the AXI ready
+       outputs low, and ``table_access`` enters reset one core edge later.
+       With 8 edges, four ``ctl_clk`` edges see the reset,
+       ``table_access`` is held in reset for at least six core edges, and
+       the pipeline valid bits, the bucket loop and the sweep are cleared
+       well before ``rst_n`` rises.
    * - ``axi_aresetn``
      - 4 ``ctl_clk`` cycles (8 core cycles)
      - Any ``ctl_clk`` edge with the reset low resets the slave, the staging
@@ -100,25 +104,41 @@ Pins
 ----
 
 The header and result buses are on the long north edge, in the parser's and
-the editor's pin order. From the west end they are placed in this order:
+the editor's pin order, and the other ports are in the gap of the macro row
+on the south edge. Neighbouring pins alternate between M5 and M7. From the
+west end of each edge the pins are placed in this order.
 
-#. ``hdr_data[0]`` to ``hdr_data[1023]``
-#. ``hdr_tag[0]`` to ``hdr_tag[31]``
-#. ``hdr_valid``
-#. ``res_valid``
-#. ``res_data[0]`` to ``res_data[95]``
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
 
-The top label therefore enters at the west end, and the result leaves at the
-east end. ``clk``, ``rst_n``, ``ctl_clken``, the AXI ports and the scan ports
-are in a group near the middle of the south edge. The supply pins are the
-straps on M8 and M9. The pin placement script of the flow is the authority
-for the exact order and positions, and the LEF of each revision records them.
+   * - Edge
+     - Pins from the west
+   * - north
+     - ``hdr_data[0]`` to ``hdr_data[1023]``, ``hdr_tag[0]`` to
+       ``hdr_tag[31]``, ``hdr_valid``, ``res_valid``, ``res_data[0]`` to
+       ``res_data[95]``
+   * - south
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``, the write channel
+       (``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_wdata``, ``axi_wstrb``, ``axi_bvalid``,
+       ``axi_bready``, ``axi_bresp``), ``axi_aresetn``, ``ctl_clken``,
+       ``clk``, ``rst_n``, the read channel (``axi_arvalid``,
+       ``axi_arready``, ``axi_araddr``, ``axi_rvalid``, ``axi_rready``,
+       ``axi_rdata``, ``axi_rresp``), ``scan_out[0]`` to ``scan_out[15]``
+
+Buses run from bit 0. The top label therefore enters at the west end, and the
+result leaves at the east end. The supply pins are the M8 and M9 top straps,
+fitted to the core edges. The pin placement script of the flow is the
+authority for the exact order and positions, and it writes them to the report
+``pin_order.txt`` of each build. The LEF of each revision records them.
 
 Scan
 ----
 
-The block has full scan in 16 chains of at most 500 flops, with inputs
-``scan_in[15:0]`` and outputs ``scan_out[15:0]``. The chains are stitched in
+The block has full scan in 16 chains, with inputs ``scan_in[15:0]`` and
+outputs ``scan_out[15:0]``. Their lengths are given in the specification,
+section Sizes and margins. The chains are stitched in
 the flow, and the macros are not part of them. In shift mode ``scan_en`` is
 held high and ``scan_clk`` (10 ns) is applied on ``clk``. The high
 ``scan_en`` opens the clock gate of ``ctl_clk``, so every register shifts on

@@ -247,25 +247,31 @@ Control interface
 -----------------
 
 The slave follows AXI4-Lite with a 16-bit byte address and 32-bit data, and
-has no protection signals. Address bits [1:0] are ignored. A write counts as
-accepted at the edge at which the later of its address and data is accepted.
+has no protection signals. Address bits [1:0] are ignored. The slave serves
+one transfer at a time, and it starts one only while the core is out of reset
+and no earlier table access is still in the core. Its ready outputs are
+registered and rise only after the slave has seen a VALID. Both write ready
+outputs rise together when ``axi_awvalid`` or ``axi_wvalid`` is seen, and
+each stays high until its channel has been taken. The address and data of a
+write can come in either order, and a write counts as accepted at the edge at
+which the later of the two is taken. When a write and a read wait together,
+the write is served first. A transfer takes about 4 to 6 ``ctl_clk`` cycles
+when its table is free.
+
 Every accepted transfer gets exactly one response, except those cut off by
 ``axi_aresetn`` (section Resets). Writes to control registers honour
-``axi_wstrb``. A read returns 0 in every bit that a register does not define.
+``axi_wstrb`` byte by byte. A read returns 0 in every bit that a register does
+not define, and read data is 0 with every SLVERR.
 
 A transfer completes with SLVERR in these cases:
 
-* The address lies outside the register map. The transfer has no effect and
-  read data is 0.
-* A table access found no macro slot within ``AXI_WAIT`` (64) core cycles of
-  its start in the core. The access has no effect. Label, group and path
+* The address lies outside the register map. The transfer has no effect.
+* A table access was not served by cycle 64 (``AXI_WAIT``) of its wait in the
+  core, where the cycle in which the access starts counts as cycle 1. An
+  access served in cycle 64 completes with OKAY, and one that would be served
+  in cycle 65 or later ends with SLVERR and no effect. Label, group and path
   writes never wait.
-* The transfer was caught by ``rst_n`` (section Resets). Its effect is
-  undefined.
-
-After an SLVERR from a table access or from ``rst_n``, the contents of both
-staging registers are undefined, and software repeats the access from the low
-word.
+* The transfer was caught by ``rst_n`` (section Resets).
 
 Register map
 ------------
@@ -365,8 +371,9 @@ through ``rst_n`` alone.
      - Function
    * - [15:0]
      - ``sweep_interval``
-     - Core cycles between completed sweep steps on one bucket macro. 0 acts
-       as 1.
+     - Core cycles from one sweep step to the next on each bucket macro.
+       The count restarts at the issue of a step, and a step that finds its
+       macro busy issues in the next free cycle. 0 acts as 1.
    * - [31:16]
      -
      - Read as 0
@@ -386,21 +393,29 @@ access the table. A write to the high word commits the entry with
 {high ``axi_wdata``, staged data}. The label, group and path tables write the
 whole entry and ignore both sets of strobes. The bucket table writes with the
 byte mask {high ``axi_wstrb``, staged strobes}. The staging register holds no
-address, so a high write commits the last staged low word into its own entry,
-and the staging is cleared to 0 after every commit. A high write without a
-low write before it therefore writes 0 into the low word of a label, group or
-path entry and leaves the low word of a bucket word unchanged.
+address, so a high write commits the last staged low word into its own entry.
+The write staging is cleared to 0 when the table access of a commit ends,
+with OKAY or SLVERR. A high write without a low write before it therefore
+writes 0 into the low word of a label, group or path entry and leaves the low
+word of a bucket word unchanged.
 
-While ``CTRL.lookup_enable`` is 1, a bucket write can change only the pending
-bytes (bytes 1, 3, 5 and 7 of the word, bits [15:8] of each bucket). The mask
-bits of the member and activity bytes are forced to 0, so those bytes keep
-their values even when strobed. With lookups disabled, every byte can be
-written.
+While ``CTRL.lookup_enable`` is 1 at the start of the access in the core, a
+bucket write can change only the pending bytes (bytes 1, 3, 5 and 7 of the
+word, bits [15:8] of each bucket). The mask bits of the member and activity
+bytes are forced to 0, so those bytes keep their values even when strobed.
+With lookups disabled, every byte can be written. Lookups in flight when
+``lookup_enable`` is cleared still set activity bits, so software must wait at
+least 16 core cycles after the response to the ``CTRL`` write that clears
+``lookup_enable`` before it writes member or activity bytes. With lookups
+disabled, software owns member and activity, and the guarantee of an idle
+walk covers only the moves made by the sweep.
 
 A read of the low word reads the table, returns bits [31:0] and stores bits
 [63:32] in the read staging register. A read of the high word returns the read
-staging register without a table access. Both staging registers are cleared
-by ``axi_aresetn``.
+staging register without a table access. A read that ends with SLVERR leaves
+the read staging unchanged. Both staging registers are cleared by
+``axi_aresetn``. After an SLVERR on either word of an entry, software repeats
+the access from the low word.
 
 Field layouts
 ~~~~~~~~~~~~~
@@ -543,11 +558,11 @@ delayed.
        its new value after the write is accepted and no later than the edge
        at which ``axi_bvalid`` rises. For headers whose edge t+1 falls
        between these two edges the order is free.
-   * - ``CTRL`` write and a bucket write outstanding together
-     - The order is free, so the write restriction follows either the old or
-       the new ``lookup_enable``.
-   * - AXI read and AXI write outstanding together
-     - The order is free. The block performs one table access at a time.
+   * - ``CTRL`` write and a bucket write
+     - They are served one after the other. The write restriction follows
+       ``lookup_enable`` as it is when the bucket access starts in the core.
+   * - AXI read and AXI write waiting together
+     - The write is served first, and the read after its response.
    * - Two low-word writes before one high-word write
      - The later low word is committed.
 
@@ -556,10 +571,15 @@ Resets
 
 The minimum reset lengths and the headers that give no result are given in
 the integration notes, section Resets. The resets can overlap in any order.
-The outcome for every transfer and state is given below. "Caught by
-``rst_n``" means a transfer accepted at the first ``ctl_clk`` edge at which
-the core reset is seen, or a table access that is still outstanding in the
-core at that edge.
+The outcome for every transfer and state is given below.
+
+A transfer is caught by ``rst_n`` when the slave has raised its ready outputs
+and has not yet raised its response at a ``ctl_clk`` edge at which the core
+reset is seen. This includes a transfer handshaken at that edge, a table
+access outstanding in the core, which is dropped, and a register or staging
+write not yet performed, which then has no effect. A table access that waits
+for its table when the core reset arrives is also ended with SLVERR inside the
+core, so it completes even when no ``ctl_clk`` edge falls within the reset.
 
 .. list-table::
    :header-rows: 1
@@ -573,17 +593,17 @@ core at that edge.
      - Low from the first ``ctl_clk`` edge after the core edge at which
        ``rst_n`` is first sampled low, until the second ``ctl_clk`` edge
        after the core edge at which it is first sampled high
-     - Low while ``axi_aresetn`` is low. They rise at the first ``ctl_clk``
-       edge at which it is sampled high, or, when a table access was
-       outstanding, at the first edge after that access has completed in
-       the core.
+     - Low while ``axi_aresetn`` is low. They can rise from the first
+       ``ctl_clk`` edge at which it is sampled high, or, when a table access
+       was outstanding, from the first edge after that access has completed
+       in the core.
      - Low until both conditions have ended
    * - Transfer waiting for ready
-     - Accepted after the reset
+     - Accepted after the reset, with a normal response
      - Withdrawn by the master's own reset
      - Withdrawn
    * - Transfer caught by ``rst_n``
-     - SLVERR, effect undefined
+     - SLVERR. A table write may or may not have landed.
      -
      - SLVERR, discarded if ``axi_aresetn`` falls before it is accepted
    * - Table access outstanding at ``axi_aresetn``
@@ -601,7 +621,7 @@ core at that edge.
      - Reset (lookups disabled, sweep off)
      - Reset
    * - Staging registers
-     - Kept, undefined after SLVERR
+     - Kept. The write staging is undefined after a caught high write.
      - Cleared
      - Cleared
    * - Table entries
