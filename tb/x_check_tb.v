@@ -301,7 +301,9 @@ module x_check_tb;
     axi_write(16'h0004, 32'h100, 4'hF);
     write_entry(16'h1000, 64'h2 | 64'h1);
     write_entry(16'h2008, group_value(8'd4, {6'd8, 6'd7, 6'd6, 6'd5, 6'd4, 6'd3, 6'd2, 6'd1}));
-    write_entry(16'h2010, group_value(8'd4, {6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd63}));
+    // +unwritten_group leaves group 2 unwritten, so its lookups read an unknown entry and the check must fail
+    if (!$test$plusargs("unwritten_group"))
+      write_entry(16'h2010, group_value(8'd4, {6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd1, 6'd63}));
     for (i = 4; i < 12; i = i + 1)
       write_entry(16'h3000 + 8 * i, path_value(20'h1000 + i));
     for (i = 4; i < 8; i = i + 1)
