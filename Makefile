@@ -13,12 +13,12 @@ include scripts/signoff.mk
 
 .DEFAULT_GOAL := test
 
-.PHONY: test ci function early check-floorplan check-floorplan-fault xcheck formal signoff
+.PHONY: test ci function early check-floorplan check-floorplan-fault xcheck xcheck-fault formal signoff
 
 # continuous integration
 test: ci
 
-ci: function place early check-floorplan check-floorplan-fault
+ci: function xcheck-fault place early check-floorplan check-floorplan-fault
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -48,9 +48,23 @@ xcheck:
 	vvp -n build/xcheck/x_check.vvp | tee build/xcheck/x_check.log
 	grep -q "X_CHECK PASS" build/xcheck/x_check.log
 
+# the same check with an unwritten table entry must fail
+xcheck-fault: xcheck
+	if vvp -n build/xcheck/x_check.vvp +unwritten_group > build/xcheck/x_check_fault.log 2>&1; then \
+	    echo "four-state check passed with an unwritten entry"; exit 1; \
+	fi
+	grep -m 3 "X_CHECK FAIL\|unknown" build/xcheck/x_check_fault.log
+
 formal:
 	$(MAKE) -C formal all faults
 
-# whole sign-off, outside continuous integration
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+# whole sign-off, outside continuous integration: rebuilds to GDS, then the command and the
+# project's own checks, and fails at the end if any of them failed
+signoff: final views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS"

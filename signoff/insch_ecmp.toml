@@ -49,3 +49,13 @@ reason = "a transfer starts only while access_busy and acknowledge are low, and 
 what = "unread_input"
 names = ["hdr_data"]
 reason = "the key reaches header byte 4 x LABEL_DEPTH + 43 at most, and the traffic class and TTL fields of labels are not used, so later header bytes and those bits are left unread"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers and table words are 32 bits wide and addresses are taken as 4-byte aligned"

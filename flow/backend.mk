@@ -1,0 +1,82 @@
+KLAYOUT ?= klayout
+STREAM_LEFS = \
+    $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+STREAM_GDS = \
+    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The macro has no layout, so its cell stays empty in the stream.
+GDS_ALLOW_EMPTY = fake.*
+
+.PHONY: cts route closure final
+
+cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/7_route.odb
+closure: $(FLOW_BUILD)/8_2_closure.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds
+
+# The thread count leaves the results alone, so it is kept out of the signatures.
+BACKEND_SETTINGS = $(filter-out FLOW_THREADS=%,$(FLOW_ENV))
+$(eval $(call flow_signature,cts,flow/cts.tcl flow/libraries.tcl $(SDC_FUNC),$(BACKEND_SETTINGS)))
+$(eval $(call flow_signature,route,flow/route.tcl flow/libraries.tcl $(SDC_FUNC),$(BACKEND_SETTINGS)))
+$(eval $(call flow_signature,closure,flow/closure.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_SETTINGS)))
+$(eval $(call flow_signature,final,flow/final.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call flow_signature,gds,$(STREAM_LEFS) $(STREAM_GDS),$(GDS_ALLOW_EMPTY)))
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/signatures/cts $(FLOW_BUILD)/5_place.odb
+	$(call flow_run,6_cts,env $(FLOW_ENV) $(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/signatures/route $(FLOW_BUILD)/6_cts.odb
+	$(call flow_run,7_route,env $(FLOW_ENV) $(OPENROAD) flow/route.tcl)
+
+# closure on the routed database: shift mode first, then func, each with an incremental route
+$(FLOW_BUILD)/8_1_closure_shift.odb: $(FLOW_BUILD)/signatures/closure $(FLOW_BUILD)/7_route.odb
+	$(call flow_run,8_1_closure_shift,env $(FLOW_ENV) CLOSURE_MODE=shift CLOSURE_IN=$(FLOW_BUILD)/7_route.odb \
+	    CLOSURE_SPEF=$(FLOW_BUILD)/7_route.spef CLOSURE_OUT=$@ $(OPENROAD) flow/closure.tcl)
+
+$(FLOW_BUILD)/8_2_closure.odb: $(FLOW_BUILD)/8_1_closure_shift.odb
+	$(call flow_run,8_2_closure_func,env $(FLOW_ENV) CLOSURE_MODE=func CLOSURE_IN=$< \
+	    CLOSURE_SPEF=$(FLOW_BUILD)/8_1_closure_shift.spef CLOSURE_OUT=$@ $(OPENROAD) flow/closure.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/signatures/final $(FLOW_BUILD)/8_2_closure.odb
+	$(call flow_run,8_final,env $(FLOW_ENV) $(OPENROAD) flow/final.tcl)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+	@test -f $@
+
+# stream
+# KLayout finds the LEFs of its technology file relative to the DEF, so the file is written
+# beside the DEF.
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_BUILD)/signatures/gds
+	$(call flow_run,9_1_klayout,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(STREAM_LEFS) --reference-dir $(FLOW_BUILD))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/signatures/gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/klayout.lyt
+	$(call flow_run,9_2_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
+	    -rd design_name=insch_ecmp -rd in_def=$(FLOW_BUILD)/final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+VIEW_CORNERS = ss tt ff
+VIEWS = $(FLOW_BUILD)/views
+
+.PHONY: views
+views: $(VIEW_CORNERS:%=$(VIEWS)/insch_ecmp_%.lib) $(VIEWS)/insch_ecmp.gds $(VIEWS)/insch_ecmp.v $(VIEWS)/insch_ecmp_shift.sdc
+
+$(VIEWS)/insch_ecmp_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
+	$(call flow_run,10_views_$*,env $(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/insch_ecmp.gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/insch_ecmp.v: $(FLOW_BUILD)/final.v
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/insch_ecmp_shift.sdc: $(SDC_SHIFT)
+	mkdir -p $(@D) && cp $< $@
