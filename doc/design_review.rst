@@ -96,7 +96,8 @@ or run record that covers the fix.
        ECO, more than the ECO's cell budget could repair.
      - serious
      - The lead is at least 40 ps at FF (about 75 ps at SS).
-     - open: first full pass
+     - First full pass, section Clock tree (lead 47.6 ps or more at FF and
+       92 ps or more at SS; hold at FF on the macro pins passes sign-off)
    * - DR10
      - The cycle budget left out the flop's 67 ps clock-to-output and up to
        24 ps of setup. The real budget is about 670 ps, and cycle 3 came to
@@ -114,7 +115,8 @@ or run record that covers the fix.
      - Sign-off adds the 3 mW to the macro view's own clock power, so the
        figure is conservative, and the grid is sized for it. The macro
        clocks may be gated by their port enables.
-     - open: first full pass
+     - First full pass, section Sign-off (static drop 0.99% with 3 mW added
+       to each macro)
    * - DR12
      - A valid group with every weight 0 has total and point 0, no prefix
        sum exceeds the point, and a plain encoder picked an absent member.

@@ -33,6 +33,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/signatures/route $(FLOW_BUILD)/6_cts.od
 	$(call flow_run,7_route,env $(FLOW_ENV) $(OPENROAD) flow/route.tcl)
 
 # closure on the routed database: shift mode first, then func, each with an incremental route
+# Not yet in the chain to final: its incremental detailed route stops with DRT-1231.
 $(FLOW_BUILD)/8_1_closure_shift.odb: $(FLOW_BUILD)/signatures/closure $(FLOW_BUILD)/7_route.odb
 	$(call flow_run,8_1_closure_shift,env $(FLOW_ENV) CLOSURE_MODE=shift CLOSURE_IN=$(FLOW_BUILD)/7_route.odb \
 	    CLOSURE_SPEF=$(FLOW_BUILD)/7_route.spef CLOSURE_OUT=$@ $(OPENROAD) flow/closure.tcl)
@@ -41,7 +42,7 @@ $(FLOW_BUILD)/8_2_closure.odb: $(FLOW_BUILD)/8_1_closure_shift.odb
 	$(call flow_run,8_2_closure_func,env $(FLOW_ENV) CLOSURE_MODE=func CLOSURE_IN=$< \
 	    CLOSURE_SPEF=$(FLOW_BUILD)/8_1_closure_shift.spef CLOSURE_OUT=$@ $(OPENROAD) flow/closure.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/signatures/final $(FLOW_BUILD)/8_2_closure.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/signatures/final $(FLOW_BUILD)/7_route.odb
 	$(call flow_run,8_final,env $(FLOW_ENV) $(OPENROAD) flow/final.tcl)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb

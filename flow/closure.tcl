@@ -43,20 +43,25 @@ timing_summary $reports/closure_${mode}_before.txt
 report_check_types -max_slew -violators > $reports/closure_${mode}_slew_before.txt
 
 # edits
-# Cells that the edits do not touch are locked through legalization, so that only new and resized
-# cells move and their neighbours keep their routed pin access.
+# Legalization may move only new and resized cells: a flop that it moved lost its routed pin access
+# (DRT-1231), so every other cell is locked around it.
 remove_fillers
-set held {}
+set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -74,6 +79,8 @@ foreach flavour {L SL} {
 filler_placement $fillers
 check_placement
 global_connect
+
+# pin access is found again for cells that legalization moved
 pin_access
 detailed_route -output_drc $reports/closure_${mode}_drc.rpt -verbose 1
 write_db $::env(CLOSURE_OUT)

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, with the stage reached. Slacks are in ps
+at SS for setup and at FF for hold, in ``func``. Area is standard-cell area
+without fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - scan enable under case analysis in repair
+     - before ca0bff7
+     - placement
+     - +80.5
+     - 0
+     - -13.3 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+     - Trial netlist through placement
+   * - trial placement
+     - ca0bff7
+     - placement
+     - +66.6
+     - 0
+     - -12.0 (ideal clocks)
+     - 0 (global route estimate)
+     - not run
+     - 4,988
+     - Trial netlist through placement
+   * - first full pass
+     - 5103be4
+     - routed, GDS, whole sign-off
+     - +39.8
+     - 0
+     - -2.2 func FF, -38.1 shift SS
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,465
+     - First full pass
+   * - closure on the routed database
+     - 5103be4 with flow/closure.tcl
+     - stopped in incremental detailed route (DRT-1231)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - First full pass

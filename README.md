@@ -10,17 +10,19 @@ flows. Tables load over AXI4-Lite at half the core clock. The block is flat,
 so `insch_ecmp` is its only level, in ASAP7 at 1.2 GHz with eleven
 fakeregfile_128x64 macros.
 
-![placed layout](runs/trial_place.png)
+![routed layout](runs/first_pass.png)
 
-The picture shows the placed trial netlist: the macro row along the south
+The picture shows the routed block of the first full pass: the macro row along the south
 edge in lookup order (label banks, group, path, bucket banks), the control
 logic in the gap, and the hash and lookup logic under the header pins of the
-north edge.
+north edge, with fill in green.
 
 ## Targets and results
 
-Figures come from the runs named, at the commits given. Sign-off figures
-stand only once a whole `signoff run` has been made on a routed database.
+Figures come from the runs named, at the commits given. The whole sign-off
+run of the first full pass (flow of commit 5103be4, routed database
+`7_route.odb`) gives SIGNOFF OPEN: every check passes but hold and data slew,
+whose misses stand in `signoff/pending`. The block is not signed off.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -33,6 +35,17 @@ stand only once a whole `signoff run` has been made on a routed database.
 | SLVT share | at most 35% of cells | 4.9% placed | trial placement, ca0bff7 |
 | Scan | 16 chains of at most 500 flops | 16 chains of 441 flops | trial placement, ca0bff7 |
 | Early sign-off | constraints, taps | SIGNOFF PARTIAL, 4 checks pass | CI on the placed database, cdcb4fd |
+| Setup, routed | 0 or more in every mode and corner | +39.8 ps (func, SS) | first full pass, 5103be4 |
+| Hold, routed | 0 or more | **-2.2 ps func FF (2 endpoints), -38.1 ps shift SS (47 endpoints)** | first full pass, 5103be4 |
+| Data transition | 120 ps at freeze | **161 ps on 32 pins** | first full pass, 5103be4 |
+| Clock slew | 60 ps at every tree pin, every corner and mode | 58.7 ps worst (SS) | own check `clock-slew`, first full pass |
+| Macro clock lead (DR9) | 40 ps or more at FF | 47.6 ps or more | tree step, first full pass |
+| Static IR drop | 3% with 3 mW per macro | 0.99% | first full pass, 5103be4 |
+| Hold buffers | at most 8% of cell area | 5.62% | own check `cell-mix`, first full pass |
+| SLVT share, routed | at most 35% of cells | 4.3% | own check `cell-mix`, first full pass |
+| ECO gap | within 3% of cells | 258 of 1,063 | own check `eco-gap`, first full pass |
+| Scan shift | every chain shifts | 16 chains of 441 flops pass | own check `scan-shift`, first full pass |
+| DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | first full pass, 5103be4 |
 
 ## Status
 
@@ -42,12 +55,24 @@ full RTL, the self-checking testbench with mutants and coverage in CI, the
 constraints of both modes, and the flow through placement, which meets the
 placed timing target.
 
-Open: the block is not signed off. Clock tree, routing, GDS and the whole
-`signoff run` are the first full pass, and its misses stand in
-`signoff/pending` with their figures. DR9 (macro clock lead at FF) and DR11
-(static drop with 3 mW per macro) stay open in `doc/design_review.rst` until
-then. Mutants 95 and 104 survive; the specification does not define the
-behaviour that they change (see the specification, section Testbench).
+The first full pass (clock tree, routing, GDS, the whole `signoff run` and
+the project's own checks) is recorded in `runs/first_pass.rst`; DR9 and DR11
+are met there.
+
+RTL freeze is declared at commit 0070445. No run of the first full pass
+called for an RTL change, so the RTL stands as it was written. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Open: the block is not signed off. Hold misses in func mode at FF (2
+endpoints) and in shift mode (47 to 59 endpoints, AXI inputs into control
+registers), and 32 data pins over 120 ps, stand in `signoff/pending`.
+`flow/closure.tcl` repairs them on the routed database, but its incremental
+detailed route stops with DRT-1231, so it is not yet part of `make final`.
+The own ECO-gap check times shift mode in OpenSTA, which passes no edge
+through a clock gate whose test enable is held at 1, so it does not see the
+shift hold misses that sign-off finds. Mutants 95 and 104 survive; the
+specification does not define the behaviour that they change (see the
+specification, section Testbench). The ECO revision is not started.
 
 ## Tools
 
@@ -68,7 +93,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
-| `make signoff` | the whole sign-off, outside CI |
+| `make signoff` | rebuilds to GDS and hand-off views, then the whole sign-off and the own checks, outside CI (about 1.5 hours) |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its scripts, inputs or settings changes.
