@@ -88,3 +88,13 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC
      - 5,500.0
      - Closure in the chain to final
+   * - clean-clone make signoff
+     - 2abbcc0
+     - routed, closure, GDS, views, whole sign-off
+     - +35.6 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,500.0
+     - Closure in the chain to final

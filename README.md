@@ -61,14 +61,11 @@ RTL freeze is declared at commit 0070445. No run since called for an RTL
 change, so the RTL stands as it was written. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-`make signoff` was run from a clean clone of commit d2b4764 in 86 minutes
-(8 threads): it rebuilt the block to GDS and the views of all three
-corners, and the own checks, the four-state check and the floorplan check
-passed; sign-off failed there only on its pending rows, which no longer
-failed, and on the stale row of `runs/signoff.csv`. Commit cd16bce changed
-only the closure stage; its run reused the content-identical stages up to
-routing from the build folder, so no single clean-clone run of cd16bce has
-been made yet.
+`make signoff` was run from a clean clone of commit 2abbcc0 in 100 minutes
+(8 threads). It rebuilt the block to GDS and the views of SS, TT and FF,
+gave `SIGNOFF PASS` with the same figures as the closure run (its final DEF
+is identical), and the own checks, the four-state check and the floorplan
+check passed (`runs/closure.rst`, section Clean-clone run).
 
 Open: mutants 95 and 104 survive; the specification does not define the
 behaviour that they change (see the specification, section Testbench). The
@@ -94,7 +91,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
-| `make signoff` | rebuilds to GDS and hand-off views, then the whole sign-off and the own checks, outside CI (86 minutes on 8 threads from a clean clone) |
+| `make signoff` | rebuilds to GDS and hand-off views, then the whole sign-off and the own checks, outside CI (100 minutes on 8 threads from a clean clone) |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
