@@ -4,10 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_CONFIG = signoff/insch_ecmp.toml
+SIGNOFF_ECO_CONFIG = signoff/insch_ecmp_eco.toml
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 include model/model.mk
 include scripts/signoff.mk
 
@@ -60,11 +62,15 @@ formal:
 
 # whole sign-off, outside continuous integration: rebuilds to GDS, then the command and the
 # project's own checks, and fails at the end if any of them failed
-signoff: final views
+signoff: final views eco eco-views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed own-checks"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/eco.odb || failed="$$failed own-checks-eco"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
+	for db in final eco; do \
+	    CHECK_DB=$(FLOW_BUILD)/$$db.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan-$$db"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"

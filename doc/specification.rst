@@ -645,6 +645,42 @@ figures below come from synthesis and placement at ``LABEL_DEPTH`` 16.
        to the frozen netlist. Clock tree, macros, pins and placement stay
        frozen apart from local legalization.
 
+ECO revision
+------------
+
+The ECO revision ``insch_ecmp_eco`` is made from the frozen routed database
+``final.odb`` by the scripts in ``eco/``, and the frozen flow is left as it
+is, so that make still rebuilds the frozen database. The ECO changes no
+function, so it has no RTL patch. Its margins are in
+``eco/insch_ecmp_eco.sdc``, which is read after each mode's SDC. It raises
+the hold uncertainty to 10 ps and lowers the data transition limit to 90 ps,
+and it keeps the setup uncertainty and the clock transition limit.
+
+The edits are made in shift mode and then in functional mode, each in its own
+session, on the frozen database's extracted parasitics. Slew is repaired to
+the 90 ps limit less 5%, and hold to 5 ps over the new uncertainty. Only new
+and resized cells may move in legalization. A resized cell that legalization
+moves gets its frozen master and place back and is kept from resizing, and
+the next repair buffers its net, so that no frozen cell moves at all. Every
+signal and clock net is then routed again from the updated global route, as
+in the closure stage, and the power grid's wires stay.
+
+The new routes move the transition of some nets that were not edited. On the
+routed parasitics, the driver of each net over the limit less 5% is swapped to
+its SLVT twin, which has the same footprint and pins, so no wire changes. A
+net that stays over the limit because of its wire is buffered, and only the
+nets on the new buffers are routed again. Where that incremental route stops
+on a pin without an access point (DRT-1231), the next attempt starts again
+from the SLVT step's database and also routes the nets of that pin's cell.
+
+The revision has its own sign-off configuration,
+``signoff/insch_ecmp_eco.toml``, with the same limits. Its reference netlist
+is the frozen layout's netlist, against which equivalence is proved. Its
+``[frozen]`` table keeps the ports, the logic apart from sizes and buffers,
+the clock tree, the placement of every frozen cell, the pins, their order and
+the outline, and a goal holds the added and resized cells to 3% of the frozen
+standard cells.
+
 Verification
 ------------
 

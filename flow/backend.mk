@@ -79,7 +79,8 @@ VIEWS = $(FLOW_BUILD)/views
 views: $(VIEW_CORNERS:%=$(VIEWS)/insch_ecmp_%.lib) $(VIEWS)/insch_ecmp.gds $(VIEWS)/insch_ecmp.v $(VIEWS)/insch_ecmp_shift.sdc
 
 $(VIEWS)/insch_ecmp_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
-	$(call flow_run,10_views_$*,env $(FLOW_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call flow_run,10_views_$*,env $(FLOW_ENV) VIEW_CORNER=$* VIEW_NAME=insch_ecmp VIEW_DB=$(FLOW_BUILD)/final.odb \
+	    VIEW_SDC=$(SDC_FUNC) $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/insch_ecmp.gds: $(FLOW_BUILD)/final.gds
 	mkdir -p $(@D) && cp $< $@

@@ -98,3 +98,23 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC
      - 5,500.0
      - Closure in the chain to final
+   * - ECO, full route of the edits
+     - ECO scripts without their SLVT and buffer steps, on 2abbcc0
+     - routed, whole sign-off
+     - +36.4 (sign-off)
+     - 0
+     - +1.2 (sign-off, ECO margins)
+     - 0
+     - 0 router markers; 15 pins over 90 ps
+     - 5,529.1
+     - ECO revision
+   * - ECO revision
+     - ECO scripts with both steps, on 2abbcc0
+     - routed, GDS, views, whole sign-off
+     - +36.3 (sign-off)
+     - 0
+     - +0.46 (sign-off, ECO margins)
+     - 0
+     - 0 router markers, 0 DRC
+     - 5,529.3
+     - ECO revision

@@ -45,6 +45,23 @@ database written from `8_closure.odb`) is recorded in `runs/closure.rst` and
 | Scan | 16 chains of at most 500 flops, each shifts | 16 chains of 441 flops pass | own check `scan-shift`, closure run |
 | DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | closure run, cd16bce |
 
+The ECO revision `insch_ecmp_eco` is made from the frozen routed database by
+the scripts in `eco/` (`make eco`) and judged by
+`signoff/insch_ecmp_eco.toml`, which has the same limits, a `[frozen]` table
+and the ECO's margins in `eco/insch_ecmp_eco.sdc`. Its run on the flow of
+2abbcc0 with the ECO scripts of the commit that adds them, recorded in
+`runs/eco.rst`, gave `SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`.
+
+| ECO target | Specification | Result |
+|---|---|---|
+| Hold, routed | 0 or more at 10 ps of uncertainty | +0.46 ps, worst over both modes at SS and FF |
+| Setup, routed | 0 or more | +36.3 ps |
+| Data transition | 90 ps | within the limit (sign-off `electrical` passes) |
+| Cells added or resized | at most 3% of the standard cells | 1.27% (`eco_cells_pct`) |
+| Frozen | function, clock tree, macros, pins, placement | equivalence and all seven `[frozen]` items pass, 0 changes |
+| SLVT share, hold buffers | 35% of cells, 8% of cell area | 4.47%, 5.89% (own check `cell-mix`) |
+| Scan, clock slew | every chain shifts, 60 ps | 16 chains pass, clock slew pass (own checks) |
+
 ## Status
 
 Closed: the specification and interface documents, the reference model, the
@@ -69,8 +86,12 @@ check passed (`runs/closure.rst`, section Clean-clone run).
 
 Open: mutants 95 and 104 survive; the specification does not define the
 behaviour that they change (see the specification, section Testbench). The
-ECO revision is not started. Hold and slew margins for the ECO rest on the
-closure run's own checks, listed above.
+ECO revision meets hold with only 0.46 ps to spare. Its incremental route
+stops once with DRT-1231 on a pin that no edit touched, and the script then
+routes that cell's nets as well (`runs/eco.rst`). `make signoff` now also
+builds and judges the ECO revision, but has not been run from a clean clone
+with it; the ECO figures come from the build folder of the frozen run, whose
+final DEF is identical to the clean clone's.
 
 ## Tools
 
@@ -91,7 +112,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
-| `make signoff` | rebuilds to GDS and hand-off views, then the whole sign-off and the own checks, outside CI (100 minutes on 8 threads from a clean clone) |
+| `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off and the own checks of each, outside CI (100 minutes on 8 threads from a clean clone for the frozen revision; the ECO adds about 56 minutes and a second sign-off run) |
+| `make eco` | the ECO revision from the frozen routed database: edits, route, SLVT step, buffers with an incremental route, GDS |
+| `make eco-views` | hand-off views of the ECO revision |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
@@ -102,6 +125,6 @@ of its scripts, inputs or settings changes.
 `rtl/` holds one module for each file, `tb/` the testbench and the macro's
 simulation model, `constraints/` the SDC of each mode, `flow/` the Yosys and
 OpenROAD scripts, `scripts/` the project's own checks, `model/` the reference
-model and the Murphi models, `formal/` the proof, `doc/` the specification,
+model and the Murphi models, `formal/` the proof, `eco/` the ECO scripts and margins, `doc/` the specification,
 interface, integration notes and design review, `signoff/` the sign-off
 configuration with the locked limits, and `runs/` the run records.
