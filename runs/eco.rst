@@ -3,7 +3,7 @@ ECO revision
 
 The ECO revision is made from the frozen routed database (``final.odb`` of
 the closure run, flow of commit 2abbcc0, rebuilt unchanged) by the scripts in
-``eco/``, at the margins of ``eco/insch_ecmp_eco.sdc``: hold uncertainty
+``eco/`` of commit 237866b, at the margins of ``eco/insch_ecmp_eco.sdc``: hold uncertainty
 10 ps, data transition at most 90 ps. It is judged by
 ``signoff/insch_ecmp_eco.toml``. Eight threads throughout.
 

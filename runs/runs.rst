@@ -109,7 +109,7 @@ without fill, taps and macros.
      - 5,529.1
      - ECO revision
    * - ECO revision
-     - ECO scripts with both steps, on 2abbcc0
+     - 237866b (ECO on the frozen database of 2abbcc0)
      - routed, GDS, views, whole sign-off
      - +36.3 (sign-off)
      - 0

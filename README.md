@@ -48,8 +48,8 @@ database written from `8_closure.odb`) is recorded in `runs/closure.rst` and
 The ECO revision `insch_ecmp_eco` is made from the frozen routed database by
 the scripts in `eco/` (`make eco`) and judged by
 `signoff/insch_ecmp_eco.toml`, which has the same limits, a `[frozen]` table
-and the ECO's margins in `eco/insch_ecmp_eco.sdc`. Its run on the flow of
-2abbcc0 with the ECO scripts of the commit that adds them, recorded in
+and the ECO's margins in `eco/insch_ecmp_eco.sdc`. Its run (ECO scripts of commit
+237866b on the frozen flow of 2abbcc0), recorded in
 `runs/eco.rst`, gave `SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`.
 
 | ECO target | Specification | Result |
