@@ -1,11 +1,17 @@
 """Moves the wiring of routed DEF nets into SPECIALNETS, and takes the newly routed nets out.
 
-hold BASE.def NETS.txt OUT.def ROUTE.txt CELLS.txt...
+hold BASE.def NETS.txt OUT.def ROUTE.txt PATCHES.txt [CELLS.txt...]
     Every net with wiring, except those listed in NETS.txt (one name a line), becomes a special
     net whose wiring is the same set of shapes. The router then treats it as fixed and never
     rebuilds its connections to pins. Signal nets whose M1 or M2 wires or lowest vias lie over a
     changed cell (CELLS.txt, "xmin ymin xmax ymax name" a line) lose their wiring instead, and
-    ROUTE.txt lists them with the nets of NETS.txt.
+    ROUTE.txt lists them with the nets of NETS.txt. Each line of PATCHES.txt ("net layer xmin
+    ymin xmax ymax", DEF units) adds a shape to a held net or a supply net in OUT.def only.
+markers CHECK.rpt ROUTED.txt BASE.def RIP.txt PAIRS.txt
+    Reads the markers of a design rule check of the merged database and leaves those between
+    held nets alone. Every net of ROUTED.txt (the nets routed so far) in a marker goes to
+    RIP.txt, and each pair of it with a held or supply net of the marker to PAIRS.txt
+    ("routed held signal|clock|supply type layer xmin ymin xmax ymax", DEF units).
 guides GUIDES.txt NETS.txt OUT.txt
     Keeps the route guides of the listed nets.
 extract ROUTED.def NETS.txt OUT.def
@@ -158,15 +164,44 @@ def crosses(shape, boxes, starts):
     return False
 
 
-def hold(base, nets_file, out, route_file, *cell_files):
+def read_patches(path):
+    patches = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                patches.setdefault(fields[0], []).append((fields[1], *(int(value) for value in fields[2:6])))
+    return patches
+
+
+def patch_wiring(patches):
+    """Special wiring statements for keep-out boxes, each at least 2 units wide and even."""
+    result = []
+    for layer, x1, y1, x2, y2 in patches:
+        if x2 - x1 < 2:
+            x1, x2 = x1 - 1, x2 + 1
+        if y2 - y1 < 2:
+            y1, y2 = y1 - 1, y2 + 1
+        x2 += (x2 - x1) % 2
+        y2 += (y2 - y1) % 2
+        if x2 - x1 >= y2 - y1:
+            result.append(f"{layer} {y2 - y1} ( {x1} {(y1 + y2) // 2} 0 ) ( {x2} * 0 )")
+        else:
+            result.append(f"{layer} {x2 - x1} ( {(x1 + x2) // 2} {y1} 0 ) ( * {y2} 0 )")
+    return result
+
+
+def hold(base, nets_file, out, route_file, patches_file, *cell_files):
     lines = read_lines(base)
     routed = net_names(nets_file)
+    patches = read_patches(patches_file)
     boxes = cell_boxes(cell_files)
     starts = [box[0] for box in boxes]
     start, end = section(lines, "NETS")
     kept = []
     moved = []
     released = []
+    patched = 0
     for name, first, last in entries(lines, start, end):
         head, statements = split_entry(lines, first, last)
         if not statements or name in routed:
@@ -178,13 +213,22 @@ def hold(base, nets_file, out, route_file, *cell_files):
             kept.append(head + " ;")
             continue
         head = re.sub(r" \+ NONDEFAULTRULE \S+", "", head)
-        wiring = special_wiring(statements, name)
+        wiring = special_wiring(statements, name) + patch_wiring(patches.get(name, []))
+        patched += len(patches.get(name, []))
         moved.append(f"{head}\n  + ROUTED " + "\n    NEW ".join(wiring) + " ;")
     special_start, special_end = section(lines, "SPECIALNETS")
     special_count = int(lines[special_start].split()[1])
     output = lines[:special_start]
     output.append(f"SPECIALNETS {special_count + len(moved)} ;")
-    output.extend(lines[special_start + 1:special_end])
+    # keep-out boxes on the supply nets go in as further routed groups of their entries
+    for name, first, last in entries(lines, special_start, special_end):
+        entry = lines[first:last + 1]
+        if name in patches:
+            text = entry[-1].rstrip()
+            entry[-1] = text[:-1] + "".join(f"\n  + ROUTED {statement}" for statement in
+                                            patch_wiring(patches[name])) + " ;"
+            patched += len(patches[name])
+        output.extend(entry)
     output.extend(moved)
     output.extend(lines[special_end:start])
     output.append(f"NETS {len(kept)} ;")
@@ -195,7 +239,63 @@ def hold(base, nets_file, out, route_file, *cell_files):
     with open(route_file, "w") as handle:
         handle.write("\n".join(sorted(routed) + sorted(released)) + "\n")
     print(f"def_wires: {len(routed)} nets without wires, {len(released)} nets with wires over "
-          f"{len(boxes)} changed cells released, {len(moved)} nets held as special wiring")
+          f"{len(boxes)} changed cells released, {len(moved)} nets held as special wiring, "
+          f"{patched} keep-out boxes")
+
+
+def markers(report, routed_file, base, rip_file, pairs_file):
+    routed = net_names(routed_file)
+    lines = read_lines(base)
+    start, end = section(lines, "NETS")
+    clocks = set()
+    for name, first, last in entries(lines, start, end):
+        if "+ USE CLOCK" in " ".join(lines[first:last + 1]):
+            clocks.add(name)
+    special_start, special_end = section(lines, "SPECIALNETS")
+    supplies = {name for name, _, _ in entries(lines, special_start, special_end)}
+    text = read_lines(report)
+    rip = set()
+    pairs = []
+    counted = 0
+    ignored = 0
+    index = 0
+    while index < len(text):
+        line = text[index].strip()
+        if not line.startswith("violation type:"):
+            index += 1
+            continue
+        kind = line.split(":", 1)[1].strip()
+        sources = text[index + 1].strip()
+        box = text[index + 2].strip()
+        if not sources.startswith("srcs:") or not box.startswith("bbox ="):
+            raise SystemExit(f"def_wires: unread marker at line {index + 1} of {report}")
+        index += 3
+        nets = [token[4:] for token in sources.split()[1:] if token.startswith("net:")]
+        match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", box)
+        if not match:
+            raise SystemExit(f"def_wires: unread marker box: {box}")
+        x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
+        layer = match.group(5)
+        if not any(net in routed for net in nets):
+            ignored += 1
+            continue
+        counted += 1
+        for net in nets:
+            if net in routed:
+                rip.add(net)
+        for net in nets:
+            if net in routed:
+                continue
+            held = "supply" if net in supplies else "clock" if net in clocks else "signal"
+            for other in nets:
+                if other in routed:
+                    pairs.append(f"{other} {net} {held} {kind.replace(' ', '_')} {layer} {x1} {y1} {x2} {y2}")
+    with open(rip_file, "w") as handle:
+        handle.write("".join(net + "\n" for net in sorted(rip)))
+    with open(pairs_file, "w") as handle:
+        handle.write("".join(pair + "\n" for pair in pairs))
+    print(f"def_wires: {counted} markers on routed nets, {ignored} between held nets left alone; "
+          f"{len(rip)} routed nets to route again, {len(pairs)} with a held or supply net")
 
 
 def extract(routed_def, nets_file, out):
@@ -236,8 +336,10 @@ def guides(guides_file, nets_file, out):
 
 if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
-    if command == "hold" and len(sys.argv) >= 6:
+    if command == "hold" and len(sys.argv) >= 7:
         hold(*sys.argv[2:])
+    elif command == "markers" and len(sys.argv) == 7:
+        markers(*sys.argv[2:])
     elif command == "guides" and len(sys.argv) == 5:
         guides(*sys.argv[2:])
     elif command == "extract" and len(sys.argv) == 5:

@@ -5,13 +5,16 @@ set_thread_count $::env(FLOW_THREADS)
 
 # Nets that the new routes left over the transition limit get a faster driver. The SLVT twin of
 # an LVT cell has the same footprint and pins, so the wires and the placement stay as routed.
-read_db $build/eco_routed.odb
+# The step runs after the route of the edits and again after the route of the buffer step
+# (ECO_VT_IN, its SPEF, ECO_VT_OUT and the report name ECO_VT_TAG).
+set report_name $::env(ECO_VT_TAG)
+read_db $::env(ECO_VT_IN)
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_ECO)
-read_spef -corner ss $build/eco_routed.spef
-read_spef -corner ff $build/eco_routed.spef
+read_spef -corner ss [file rootname $::env(ECO_VT_IN)].spef
+read_spef -corner ff [file rootname $::env(ECO_VT_IN)].spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -57,7 +60,7 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco_vt: [llength $swapped] drivers to SLVT, [llength [lsort -unique $unfixed]] nets without a faster twin"
 
 # timing after the swaps
-set report [open $reports/eco_vt.txt w]
+set report [open $reports/$report_name.txt w]
 foreach corner {ss ff} {
     puts $report [format "func %s setup_wns %.1f hold_wns %.1f" $corner \
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
@@ -65,6 +68,6 @@ foreach corner {ss ff} {
 }
 puts $report "nets over [format %.1f $limit] ps: [llength [slow_nets $limit]]"
 close $report
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${report_name}_electrical.txt
 
-write_db $build/eco_vt.odb
+write_db $::env(ECO_VT_OUT)

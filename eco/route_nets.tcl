@@ -8,8 +8,10 @@ set_thread_count $::env(FLOW_THREADS)
 # with DRT-1231 where a frozen wire ends on the M2 bar of an SDFH scan pin in a routing window
 # that holds none of the pin's access points. It also moves neighbouring wires. In a session of
 # its own, every routed net is therefore a special net with the same shapes, which the router
-# treats as fixed, and the new wires are copied back into the edit database. Signal nets whose
-# lowest wires cross a changed cell are routed again as well, since they block its pins.
+# treats as fixed, and the new wires are copied back into the edit database. In that session the
+# router does not check corner-to-corner spacing between its wires and special wiring, so the
+# route step tightens M2 and M3 spacing, and every pass ends with a check of the merged database
+# (eco/route_nets.sh).
 
 switch $::env(ECO_STEP) {
     list {
@@ -33,7 +35,24 @@ switch $::env(ECO_STEP) {
         write_guides $work/guides.txt
     }
     route {
-        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        # The router does not check corner-to-corner spacing against special wiring (20 nm on M2
+        # and M3 for shapes that lie wholly diagonal to each other). In this session only, the
+        # technology's minimum spacing on M2 and M3 becomes a table with 29 nm where the shapes
+        # have no parallel run, which is more than the diagonal of 20 by 20 nm, so that any
+        # such pair is a spacing violation that the router sees, also against held wiring.
+        # Shapes that run in parallel keep 18 nm.
+        set file [open $platform/lef/asap7_tech_1x_201209.lef]
+        set tech [read $file]
+        close $file
+        set rule " SPACING 0.018 ; # Min Spacing"
+        set table " SPACINGTABLE\n PARALLELRUNLENGTH 0.0 0.001\n WIDTH 0.0 0.029 0.018 ;"
+        if {([string length $tech] - [string length [string map [list $rule ""] $tech]]) / [string length $rule] != 2} {
+            error "route_nets: the technology LEF has not two M2 and M3 spacing lines to replace"
+        }
+        set file [open $work/route_tech.lef w]
+        puts -nonewline $file [string map [list $rule $table] $tech]
+        close $file
+        read_lef $work/route_tech.lef
         read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
         read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         read_lef $platform/lef/fakeregfile_128x64.lef
@@ -42,26 +61,168 @@ switch $::env(ECO_STEP) {
 
         # guides of the edit session's global route, which saw the frozen wires
         read_guides $work/held_guides.txt
-        detailed_route -output_drc $work/drc.rpt -verbose 1 -droute_end_iter 20
+        detailed_route -output_drc $work/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ITERATIONS)
         write_def $work/routed.def
     }
-    rip {
-        # signal nets named by the router's markers lose their wires for another pass
+    check {
+        # design rule check of the merged database, in which every net is regular wiring again
+        # The check works in windows of seven global-route cells and reports false line ends and
+        # corners where a window cuts a wire: on 2 um cells, the frozen database showed 20 markers
+        # in an 80 x 25 um area, against 153 on the routing cells of 0.57 um.
         read_db $::env(ECO_IN)
         set block [ord::get_db_block]
-        set file [open $work/drc.rpt]
-        set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-        close $file
+        set grid [$block getGCellGrid]
+        set die [$block getDieArea]
+        set step 2000
+        $grid resetGrid
+        $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+        $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+        drt::check_drc -output_file $work/check.rpt -marker_name route_nets
+    }
+    rip {
+        # Each marker between a routed net and a held or supply net is mended in the next pass:
+        # where it touches an added cell of the routed net, that cell moves a row, so that its
+        # pins lie under other tracks. Elsewhere a corner-spacing marker on M3 or above, or any
+        # marker with a clock or supply net, puts its box as a keep-out shape on the held net
+        # (ECO_PATCHES); any other marker has the held signal net routed too, since keep-out
+        # shapes on M2, where the pins are reached, left the router with shorts and line-end
+        # markers against them that it could not mend. The routed nets of the markers (ECO_NETS)
+        # and the nets on moved cells then lose their wires.
+        read_db $::env(ECO_IN)
+        set block [ord::get_db_block]
+        proc read_names {path} {
+            set file [open $path]
+            set names [split [string trim [read $file]] \n]
+            close $file
+            return $names
+        }
+        set movable [dict create]
+        foreach path $::env(ECO_MOVABLE) {
+            foreach name [read_names $path] {
+                dict set movable $name 1
+            }
+        }
+        set names [read_names $::env(ECO_NETS)]
+        set move {}
+        set released 0
+        set patched 0
+        set patches [open $::env(ECO_PATCHES) a]
+        foreach line [read_names $::env(ECO_PAIRS)] {
+            if {$line eq ""} continue
+            lassign [split $line " "] routed held use kind layer x1 y1 x2 y2
+            set found ""
+            foreach iterm [[$block findNet $routed] getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                if {[dict exists $movable [$inst getName]] && [$box xMin] <= $x2 && $x1 <= [$box xMax]
+                    && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
+                    set found $inst
+                    break
+                }
+            }
+            if {$found ne ""} {
+                if {[lsearch -exact $move $found] < 0} { lappend move $found }
+            } elseif {$use eq "signal" && !($kind eq "Corner_Spacing" && [regexp {^M[3-9]$} $layer])} {
+                lappend names $held
+                incr released
+            } elseif {[string match M* $layer]} {
+                puts $patches "$held $layer $x1 $y1 $x2 $y2"
+                incr patched
+            }
+        }
+        close $patches
+        if {[llength $move]} {
+            # The placer would put a cell back on its own free sites, so each cell goes to the
+            # nearest free sites of a row above or below, on the site grid and in the row's
+            # orientation.
+            remove_fillers
+            set rows {}
+            set heights {}
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+                lappend heights [$box dy]
+            }
+            set heights [lsort -unique $heights]
+            if {[llength $heights] != 1} { error "route_nets: rows of several heights" }
+            set height [lindex $heights 0]
+            set y0 [lindex [lsort -integer -index 0 $rows] 0 0]
+            set used [dict create]
+            foreach inst [$block getInsts] {
+                if {[lsearch -exact $move $inst] >= 0} continue
+                set box [$inst getBBox]
+                for {set y [expr {$y0 + max(0, ([$box yMin] - $y0) / $height) * $height}]} \
+                    {$y < [$box yMax]} {incr y $height} {
+                    if {$y + $height > [$box yMin]} { dict lappend used $y [list [$box xMin] [$box xMax]] }
+                }
+            }
+            foreach inst $move {
+                lassign [$inst getLocation] x y
+                set width [[$inst getMaster] getWidth]
+                set best {}
+                foreach dy [list $height -$height [expr {2 * $height}] [expr {-2 * $height}]] {
+                    set row_y [expr {$y + $dy}]
+                    set spans {}
+                    if {[dict exists $used $row_y]} { set spans [lsort -integer -index 0 [dict get $used $row_y]] }
+                    foreach row $rows {
+                        lassign $row ry orient row_x1 row_x2 site
+                        if {$ry != $row_y} continue
+                        set left $row_x1
+                        foreach span [concat $spans [list [list $row_x2 $row_x2]]] {
+                            lassign $span x1 x2
+                            set x1 [expr {min($x1, $row_x2)}]
+                            if {$x1 - $left >= $width} {
+                                set want [expr {min(max($x, $left), $x1 - $width)}]
+                                set grid [expr {$row_x1 + (($want - $row_x1) / $site) * $site}]
+                                if {$grid < $left} { incr grid $site }
+                                if {$grid + $width <= $x1} {
+                                    set cost [expr {abs($grid - $x) + abs($dy)}]
+                                    if {$best eq "" || $cost < [lindex $best 0]} {
+                                        set best [list $cost $grid $row_y $orient]
+                                    }
+                                }
+                            }
+                            set left [expr {max($left, $x2)}]
+                            if {$left >= $row_x2} break
+                        }
+                    }
+                }
+                if {$best eq ""} { error "route_nets: no free sites for [$inst getName] near its row" }
+                lassign $best cost new_x new_y orient
+                $inst setOrient $orient
+                $inst setLocation $new_x $new_y
+                dict lappend used $new_y [list $new_x [expr {$new_x + $width}]]
+                puts "route_nets: [$inst getName] moved from $x $y to $new_x $new_y"
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    lappend names [$net getName]
+                }
+            }
+            check_placement
+            set fillers {}
+            foreach flavour {L SL} {
+                foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+                    lappend fillers ${cell}_ASAP7_75t_$flavour
+                }
+            }
+            filler_placement $fillers
+            check_placement
+            global_connect
+        }
         set count 0
-        foreach name $names {
-            set net [$block findNet [string range $name 4 end]]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "route_nets: net $name not found" }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                error "route_nets: net $name is a supply or clock net"
+            }
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr count
             }
         }
-        puts "route_nets: wires of $count nets in markers removed"
+        puts "route_nets: [llength $move] added cells moved a row, $released held nets released, $patched keep-out boxes, wires of $count nets removed"
         write_db $::env(ECO_OUT)
     }
     merge {
