@@ -5,11 +5,10 @@
 # where it does not check corner-to-corner spacing against them; a stricter M2 and M3 spacing in
 # that session stands in for the rule. Each pass ends with a design rule check of the merged
 # database, in which every net is regular wiring again, and the routed nets of its markers are
-# routed again in the next pass. Where a marker
-# with a held or supply net touches an added cell (named in the ADDED files) of the routed net,
-# the cell moves a row; elsewhere corner-spacing markers on M3 and above and markers with clock or
-# supply nets leave their box as a keep-out shape on that net, and the held signal nets of other
-# markers are routed too. Clock nets are never routed.
+# routed again in the next pass. Where a marker with a held or supply net touches an added cell
+# (named in the ADDED files) of the routed net, the cell moves a row; elsewhere the held signal
+# net of a short or of a cut-layer marker is routed too, and markers above M3 leave their box as
+# a keep-out shape on the held or supply net. Clock nets are never routed.
 set -euo pipefail
 in=$1
 out=$2

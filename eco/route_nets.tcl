@@ -82,12 +82,13 @@ switch $::env(ECO_STEP) {
     rip {
         # Each marker between a routed net and a held or supply net is mended in the next pass:
         # where it touches an added cell of the routed net, that cell moves a row, so that its
-        # pins lie under other tracks. Elsewhere a corner-spacing marker on M3 or above, or any
-        # marker with a clock or supply net, puts its box as a keep-out shape on the held net
-        # (ECO_PATCHES); any other marker has the held signal net routed too, since keep-out
-        # shapes on M2, where the pins are reached, left the router with shorts and line-end
-        # markers against them that it could not mend. The routed nets of the markers (ECO_NETS)
-        # and the nets on moved cells then lose their wires.
+        # pins lie under other tracks. Elsewhere a short or a cut-layer marker with a held signal
+        # net has that net routed too. On M2 and M3 the routing session's spacing covers the
+        # other markers, so routing the routed net again suffices; above M3 the marker's box
+        # becomes a keep-out shape on the held or supply net (ECO_PATCHES). Keep-out shapes on M2
+        # had left the router with shorts and line-end markers against them that it could not
+        # mend. The routed nets of the markers (ECO_NETS) and the nets on moved cells then lose
+        # their wires.
         read_db $::env(ECO_IN)
         set block [ord::get_db_block]
         proc read_names {path} {
@@ -122,10 +123,10 @@ switch $::env(ECO_STEP) {
             }
             if {$found ne ""} {
                 if {[lsearch -exact $move $found] < 0} { lappend move $found }
-            } elseif {$use eq "signal" && !($kind eq "Corner_Spacing" && [regexp {^M[3-9]$} $layer])} {
+            } elseif {$use eq "signal" && ($kind eq "Short" || ![string match M* $layer])} {
                 lappend names $held
                 incr released
-            } elseif {[string match M* $layer]} {
+            } elseif {[string match M* $layer] && ![regexp {^M[23]$} $layer]} {
                 puts $patches "$held $layer $x1 $y1 $x2 $y2"
                 incr patched
             }

@@ -166,3 +166,49 @@ by hand as above, and the goal on ``nets_rerouted`` stays open in
 ``signoff/pending``. A next attempt would first compare the router's rules
 in the session built from DEF with those of the flow's sessions, since 20
 findings lie between two new routes.
+
+Corner spacing against special wiring
+-------------------------------------
+
+The router's design rule check does not report corner-to-corner spacing
+between a regular net and a special net. ``drt::check_drc`` was run on the
+in-place database of the sign-off above and on the DEF of its routing session,
+in which the same shapes are held as special wiring, over the same area of
+80 x 25 um (x 20 to 100 um, y 60 to 85 um), four threads::
+
+    merged database (every signal net regular)   MARKERS 611, 451 of them Corner Spacing
+    routing session (held nets special)          MARKERS 0
+
+In a box of 3 x 3 um (x 22 to 25 um, y 71 to 74 um) the merged database has
+two corner-spacing markers::
+
+    violation type: Corner Spacing
+        srcs: net:_01846_ net:_01847_
+        bbox = (23.3240, 72.4500) - (23.3320, 72.4680) on Layer M2
+    violation type: Corner Spacing
+        srcs: net:_01054_ net:net3633
+
+Written again with only ``_01846_`` (a held net) as special wiring, and then
+with only ``_01847_`` (a routed net) as special wiring, the same box has one
+marker each time, ``_01054_`` and ``net3633``: the pair that has a special net
+is not reported, whichever of the two is special. The router in the session
+with held nets therefore cannot see the rule against them, which is why the
+in-place database passed the router and failed sign-off, and why 20 findings
+lay between two routed nets (nets routed in the first pass were held as
+special wiring in the marker pass and in the buffer step). The check of the
+merged database sees every such pair.
+
+The check works in windows of global-route cells and reports false line ends
+and corners where a window cuts a wire. On the frozen database, which passes
+sign-off, the same 80 x 25 um area gave 153 markers (16 of them corner
+spacing) on the flow's 0.57 um cells and 20 (3 of them corner spacing) on
+2 um cells, so the check of the merged database uses 2 um cells and acts only
+on markers that involve a routed net.
+
+Holding the other nets as regular wiring without route guides does not serve
+either: such a session (the 775 nets with guides, every other net regular
+without guides) stopped in its first iteration with::
+
+    [ERROR DRT-1231] Pin header_data\[464\]$_DFF_P_/SE does not have access point
+
+since the router rebuilds regular nets in each window as before.
