@@ -2,9 +2,9 @@
 SDC_ECO = eco/insch_ecmp_eco.sdc
 ECO_SLEW_MARGIN = 5
 ECO_HOLD_MARGIN = 5
-ECO_FULL_ROUTE = 0
-ECO_SETTINGS = $(BACKEND_SETTINGS) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE)
-ECO_ENV = $(FLOW_ENV) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_IN_PLACE = 0
+ECO_SETTINGS = $(BACKEND_SETTINGS) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN_PLACE=$(ECO_IN_PLACE)
+ECO_ENV = $(FLOW_ENV) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN_PLACE=$(ECO_IN_PLACE)
 
 .PHONY: eco
 
@@ -14,7 +14,7 @@ ECO_ROUTE = eco/route_nets.sh eco/route_nets.tcl eco/def_wires.py eco/eco_timing
 
 $(eval $(call flow_signature,eco,eco/eco.tcl eco/eco_route.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
 $(eval $(call flow_signature,eco_vt,eco/eco_vt.tcl $(SDC_ECO) flow/libraries.tcl $(SDC_FUNC),$(ECO_SETTINGS)))
-$(eval $(call flow_signature,eco_fix,eco/eco_fix.tcl eco/eco_vt.tcl eco/eco_final.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
+$(eval $(call flow_signature,eco_fix,eco/eco_fix.tcl eco/eco_fix.sh eco/eco_fix_in_place.tcl eco/eco_vt.tcl eco/eco_final.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
 
 # edits in shift mode, then in func mode, each on the frozen database's SPEF
 $(FLOW_BUILD)/eco_1_shift.odb: $(FLOW_BUILD)/signatures/eco $(FLOW_BUILD)/final.odb
@@ -25,28 +25,34 @@ $(FLOW_BUILD)/eco_2_func.odb: $(FLOW_BUILD)/eco_1_shift.odb
 	$(call flow_run,eco_2_func,env $(ECO_ENV) ECO_MODE=func ECO_IN=$< \
 	    ECO_SPEF=$(FLOW_BUILD)/8_closure.spef ECO_EDITS=$@ $(OPENROAD) eco/eco.tcl)
 
-# the nets that the edits left without wires, with every other wire kept (eco/route_nets.sh);
-# ECO_FULL_ROUTE=1 routes every signal and clock net again instead (runs/eco_route.rst)
-ifeq ($(ECO_FULL_ROUTE),1)
-$(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
-	$(call flow_run,eco_3_route,env $(ECO_ENV) ECO_EDITS=$< $(OPENROAD) eco/eco_route.tcl)
-else
-$(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
-	$(call flow_run,eco_3_route,env $(ECO_ENV) OPENROAD="$(OPENROAD)" \
-	    eco/route_nets.sh $< $@ $(FLOW_BUILD)/eco_route $(FLOW_BUILD)/eco_1_shift.odb.added $(FLOW_BUILD)/eco_2_func.odb.added)
-	$(call flow_run,eco_3_timing,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_routed ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
-endif
-
-# drivers of the nets that the new routes left over the transition limit, to their SLVT twins,
-# then buffers on the nets that stay over it and hold repair on the routed parasitics, with the
-# new cells' nets routed in the same way, and SLVT drivers again for nets that those routes left
-# over the limit
+# drivers of the nets that the new routes left over the transition limit, to their SLVT twins
 $(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/signatures/eco_vt $(FLOW_BUILD)/eco_routed.odb
 	$(call flow_run,eco_4_vt,env $(ECO_ENV) ECO_VT_IN=$(FLOW_BUILD)/eco_routed.odb ECO_VT_OUT=$@ \
 	    ECO_VT_TAG=eco_vt $(OPENROAD) eco/eco_vt.tcl)
 
+ifneq ($(ECO_IN_PLACE),1)
+# One detailed route of every signal and clock net, then buffers on the nets that stay over the
+# limit, with only their nets routed again and a retry after DRT-1231 (eco/eco_fix.sh).
+$(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
+	$(call flow_run,eco_3_route,env $(ECO_ENV) ECO_EDITS=$< $(OPENROAD) eco/eco_route.tcl)
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/signatures/eco_fix $(FLOW_BUILD)/eco_vt.odb
-	$(call flow_run,eco_5_fix,env $(ECO_ENV) $(OPENROAD) eco/eco_fix.tcl)
+	$(call flow_run,eco_5_fix,env $(ECO_ENV) ECO_CLEAR=$(FLOW_BUILD)/reports/eco_fix_clear.txt \
+	    eco/eco_fix.sh $(FLOW_BUILD)/logs/eco_5_fix.attempt $(OPENROAD) eco/eco_fix.tcl)
+	$(call flow_run,eco_5_func,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
+	$(call flow_run,eco_5_shift,env $(ECO_ENV) ECO_MODE=shift ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
+else
+# ECO_IN_PLACE=1: only the nets that the edits left without wires, with every other wire kept
+# (eco/route_nets.sh), then buffers and hold repair on the routed parasitics, whose nets are
+# routed in the same way, and SLVT drivers again for nets that those routes left over the limit.
+# It has not yet reached a route without markers (runs/eco_route.rst).
+$(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
+	$(call flow_run,eco_3_route,env $(ECO_ENV) OPENROAD="$(OPENROAD)" \
+	    eco/route_nets.sh $< $@ $(FLOW_BUILD)/eco_route $(FLOW_BUILD)/eco_1_shift.odb.added $(FLOW_BUILD)/eco_2_func.odb.added)
+	$(call flow_run,eco_3_timing,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_routed ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/signatures/eco_fix $(FLOW_BUILD)/eco_vt.odb
+	$(call flow_run,eco_5_fix,env $(ECO_ENV) $(OPENROAD) eco/eco_fix_in_place.tcl)
 	$(call flow_run,eco_5_route,env $(ECO_ENV) OPENROAD="$(OPENROAD)" \
 	    eco/route_nets.sh $(FLOW_BUILD)/eco_fix_edits.odb $(FLOW_BUILD)/eco_fix_routed.odb $(FLOW_BUILD)/eco_fix_route \
 	    $(FLOW_BUILD)/eco_1_shift.odb.added $(FLOW_BUILD)/eco_2_func.odb.added $(FLOW_BUILD)/eco_fix_edits.odb.added)
@@ -57,6 +63,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/signatures/eco_fix $(FLOW_BUILD)/eco_vt.odb
 	$(call flow_run,eco_5_final,env $(ECO_ENV) $(OPENROAD) eco/eco_final.tcl)
 	$(call flow_run,eco_5_func,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
 	$(call flow_run,eco_5_shift,env $(ECO_ENV) ECO_MODE=shift ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
+endif
 
 $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb
 	@test -f $@

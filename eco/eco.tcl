@@ -18,8 +18,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
-# A larger SDFH has its clock pin elsewhere, so resizing a flop would need new clock wires.
-set_dont_use {SDFH*}
+# The route in place (ECO_IN_PLACE=1) keeps every clock wire, and a larger SDFH has its clock
+# pin elsewhere, so there a flop is never resized.
+set in_place [expr {[info exists ::env(ECO_IN_PLACE)] && $::env(ECO_IN_PLACE)}]
+if {$in_place} {
+    set_dont_use {SDFH*}
+}
 
 proc timing_summary {file} {
     set report [open $file w]
@@ -122,32 +126,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved in $mode mode"
 
-# names of the added cells, which the route step may move to reach their pins
-set file [open $::env(ECO_EDITS).added w]
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        puts $file [$inst getName]
-    }
-}
-close $file
-
-# wires of the nets on added, resized and moved cells, which the route step routes again
-set cleared 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getSigType] eq "CLOCK"} { error "eco: $name changed on clock net [$net getName]" }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+# For the route in place: names of the added cells, which the route step may move to reach their
+# pins, and no wires on the nets of added, resized and moved cells, which it routes again.
+if {$in_place} {
+    set file [open $::env(ECO_EDITS).added w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $file [$inst getName]
         }
     }
+    close $file
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} { error "eco: $name changed on clock net [$net getName]" }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "eco: wires of $cleared nets removed"
 }
-puts "eco: wires of $cleared nets removed"
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 
 # fill again

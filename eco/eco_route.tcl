@@ -4,8 +4,9 @@ set reports $build/reports
 set_thread_count $::env(FLOW_THREADS)
 
 # detailed route of the edits
-# The fallback of eco/route_nets.sh: every signal and clock net is routed again from the guides
-# that the edit sessions updated. The power grid's special wires stay.
+# As in the closure stage, an incremental detailed route on the routed database can stop with
+# DRT-1231 on pins that no edit touched, so every signal and clock net is routed again from the
+# guides that the edit sessions updated. The power grid's special wires stay.
 read_db $::env(ECO_EDITS)
 set block [ord::get_db_block]
 set cleared 0
