@@ -694,10 +694,14 @@ away from its access points, at the edge of a routing window.
 The ECO should keep every wire that no edit needs. A route of only the
 changed nets, with every other wire held as fixed special wiring
 (``eco/route_nets.sh``), routes without DRT-1231 and keeps every clock wire,
-but its database failed sign-off on corner-to-corner spacing between new and
-held wires, so the ECO still routes every signal and clock net again. The
-goal on ``nets_rerouted`` is therefore not met, and it is listed in
-``signoff/pending``.
+but the router does not check corner-to-corner spacing against special
+wiring, and its database failed sign-off on that rule between new and held
+wires. Marker passes on the merged database, with the added cells of blocked
+pins moved a row and M2 and M3 spacing tightened in the routing session, left
+fewer markers each pass but did not reach none, so the ECO still routes every
+signal and clock net again, and the in-place chain stands behind
+``ECO_IN_PLACE=1``. The goal on ``nets_rerouted`` is therefore not met, and it
+is listed in ``signoff/pending``.
 
 The revision has its own sign-off configuration,
 ``signoff/insch_ecmp_eco.toml``, with the same limits. Its reference netlist

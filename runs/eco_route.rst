@@ -4,9 +4,12 @@ Routing changed nets on the routed database
 Every incremental detailed route of the routed database has stopped with
 DRT-1231 on the scan pin of a flop that no edit had touched. The closure stage
 and the ECO therefore routed the whole block again. This record gives the
-cause, a method that routes a few nets in one attempt, and the attempts to
-route all of the ECO's edits in place, none of which passed sign-off. Eight threads throughout,
-on the frozen database of the flow of commit 2abbcc0, unless stated.
+cause, a method that routes a few nets in one attempt, the attempts to
+route all of the ECO's edits in place, none of which passed sign-off, why
+the router missed corner-to-corner spacing there, and the marker passes that
+followed. Eight threads throughout, on the frozen database of the flow of
+commit 2abbcc0 (which later clean builds reproduce byte for byte), unless
+stated.
 
 DRT-1231
 --------
@@ -156,16 +159,14 @@ The router reported no marker, but sign-off failed the database::
 Of the 712 corner-spacing findings of the routing check, 692 lie between a
 routed and a held net (for example ``_00484_`` and ``net4926`` on M2) and 20
 between two routed nets, so the router's own check in that session missed
-the rule. Its cause was not found. The eight slew misses were not
+the rule; the next section gives the cause. The eight slew misses were not
 traced. Neither was mended in the time left, so the release keeps the ECO of commit 237866b: the
 edits, one detailed route of every signal and clock net
 (``eco/eco_route.tcl``), the SLVT step, and the buffer step's incremental
 route with its retry after DRT-1231 (``eco/eco_fix.sh``). The in-place route
 (``eco/route_nets.sh``, ``eco/def_wires.py``) stays in the repository, run
 by hand as above, and the goal on ``nets_rerouted`` stays open in
-``signoff/pending``. A next attempt would first compare the router's rules
-in the session built from DEF with those of the flow's sessions, since 20
-findings lie between two new routes.
+``signoff/pending``.
 
 Corner spacing against special wiring
 -------------------------------------
@@ -212,3 +213,94 @@ without guides) stopped in its first iteration with::
     [ERROR DRT-1231] Pin header_data\[464\]$_DFF_P_/SE does not have access point
 
 since the router rebuilds regular nets in each window as before.
+
+Marker passes
+-------------
+
+``eco/route_nets.sh`` was rebuilt around that check. Each pass routes the
+nets without wires in the session with held nets, copies the wires back, and
+runs ``drt::check_drc`` on the merged database on 2 um cells. Markers between
+held nets are left alone. The routed nets of every other marker lose their
+wires for the next pass, and the other net of the marker is dealt with as the
+variant below says. Every pass stops after the router's ninth iteration: the
+stubborn-tiles iteration that follows took 32 to 34 GB on six threads, while
+a flow run shared the machine, and the kernel stopped it twice. The
+development runs below used six threads in a folder of their own, on the
+edits of the in-place sign-off above (433 cells added, 19 resized, 775 nets
+without wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Variant
+     - Markers on routed nets, merged check, by pass
+     - Router's markers at the end of each pass
+   * - A: keep-out shape on the held net for each marker, the added cell of
+       a short moved a row by the placer
+     - 382
+     - 94; the placer put all 49 cells back on their own free sites
+   * - B: as A, cells moved to the nearest free sites one or two rows away
+     - 382, 177, 121
+     - 94, 104, 123
+   * - C: held signal nets released instead of keep-out shapes, except for
+       corner spacing on M3 and above
+     - 382, 189
+     - 94, 32
+   * - D: as C, with the routing session's M2 and M3 spacing tightened
+     - 212
+     - 283
+
+In pass 1 the merged check found 287 corner-spacing markers, 88 shorts (80 of
+them at an added cell of the routed net) and 44 line-end markers. In variant
+B, 82 of the router's 103 markers in pass 4 lay within 40 nm of a keep-out
+shape: a keep-out box on M2 between two corners stands where the routed net
+reaches its pin, and leaves shorts and line-end markers that the router
+cannot mend.
+
+Variant D makes the router see the rule. In the routing session only, the
+minimum spacing of M2 and M3 becomes a table of 29 nm where two shapes have
+no parallel run, and 18 nm where they do; 29 nm exceeds the diagonal of a
+20 x 20 nm corner gap, so any pair that breaks the corner rule breaks that
+spacing, and the router checks spacing against special wiring. Shapes on
+neighbouring tracks whose ends are 20 to 22 nm apart diagonally are kept
+apart further than the deck asks. Its first pass left 283 markers in the
+router's view (120 of them the tighter spacing, 111 shorts at blocked pins,
+43 line-end), but the merged check found 47 corner-spacing markers on
+routed nets where the first pass without the table had 287.
+
+Variant D then ran through make (``make eco ECO_IN_PLACE=1``, commit 0983930,
+in the folder of a clean clone whose frozen database is byte-identical to the
+release's, eight threads). Its edits added 433 cells (424 in shift mode, 9 in
+func mode) and resized 19, and left 775 nets without wires, as in the
+development runs::
+
+    pass 1 routed 775, router 283 markers, 212 markers on routed nets; 85 added cells moved a row, 28 held nets released
+    pass 2 routed 231, router 156 markers, 125 markers on routed nets; 22 added cells moved a row, 15 held nets released
+    pass 3 routed 104, router 112 markers, 102 markers on routed nets; 13 added cells moved a row, 5 held nets released
+
+The first pass took about 15 minutes and the next ones 5 to 10. The markers on
+routed nets fall by less than half a pass, and the router leaves about one
+marker for each net it routes: against the tighter spacing near pins, line
+ends under the keep-out rule of M2 (39 in pass 2, which the router reports
+itself and cannot mend) and shorts at pins that held wires cover. At that rate
+six passes end with markers left, and the script stops with an error then.
+The run was stopped in pass 4, since no revision could be built from it in
+the time left.
+
+Status
+------
+
+The cause of the sign-off failure of the in-place database is known: the
+router does not check corner-to-corner spacing against special wiring, in
+the session where the other nets are held. Four variants of marker passes on
+the merged database did not reach a route without markers. The ECO therefore
+keeps its route of every signal and clock net (``eco/eco_route.tcl``) and the
+buffer step's retry after DRT-1231 (``eco/eco_fix.sh``) as the default chain,
+which is the released one. The in-place chain is in the repository behind
+``ECO_IN_PLACE=1`` (``eco/route_nets.sh`` with variant D,
+``eco/eco_fix_in_place.tcl``), and the goal on ``nets_rerouted`` stays open
+in ``signoff/pending``. A next attempt would reach the pins that held wires
+cover before routing (an ECO placement that leaves a free M2 track over each
+pin of an added cell) and would mend line ends at the pins of frozen cells,
+which are most of what the router leaves.

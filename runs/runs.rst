@@ -148,3 +148,25 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC
      - 5,500.0 and 5,529.3
      - Release 1.0 run
+   * - ECO in place, marker passes, variants A to D (development runs)
+     - eco/route_nets.sh of da7bc09 and its drafts, six threads, on the edits of da174a2
+     - route of the changed nets with a merged check after each pass
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - edit guides
+     - 382, 177, 121 (B); 382, 189 (C); 212 (D) markers on routed nets
+     - not recorded
+     - Routing changed nets on the routed database
+   * - ECO in place, variant D through make
+     - 0983930 (make eco ECO_IN_PLACE=1 in a clean clone)
+     - route of the changed nets, stopped in pass 4
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - edit guides
+     - 212, 125, 102 markers on routed nets
+     - not recorded
+     - Routing changed nets on the routed database

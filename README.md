@@ -80,11 +80,15 @@ Open:
   the frozen wiring is not kept and `nets_rerouted` misses its goal. The
   cause of the DRT-1231 stops of incremental routes was found (frozen wires
   that end on the M2 bar of an SDFH scan pin at a routing-window edge), and a
-  route of only the changed nets with every other wire held
-  (`eco/route_nets.sh`) avoids it and keeps every clock wire. Its database
-  passed the router but failed sign-off on corner-to-corner spacing on M2 and
-  M3, so it is not used (`runs/eco_route.rst`). The buffer step still needs
-  one retry after DRT-1231.
+  route of only the changed nets with every other wire held as special wiring
+  (`eco/route_nets.sh`) avoids it and keeps every clock wire. The router does
+  not check corner-to-corner spacing against special wiring, so that route
+  failed sign-off on corner spacing on M2 and M3. Marker passes on the merged
+  database (blocked added cells moved a row, M2 and M3 spacing tightened in
+  the routing session) brought the markers on routed nets from 212 to 102 in
+  three passes but not to none, so the in-place chain stays behind
+  `make eco ECO_IN_PLACE=1` and is not the ECO revision (`runs/eco_route.rst`).
+  The buffer step still needs one retry after DRT-1231.
 - The ECO revision meets hold with +0.46 ps to spare.
 - Mutant 104 survives. It changes behaviour only for an AXI-illegal master.
 - The closure stage of the frozen flow keeps its route of the whole block.
@@ -109,7 +113,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
 | `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off (with `--record`) and the own checks of each, outside CI (172 minutes from a clean clone) |
-| `make eco` | the ECO revision from the frozen routed database: edits, route, SLVT step, buffers with an incremental route, GDS |
+| `make eco` | the ECO revision from the frozen routed database: edits, route, SLVT step, buffers with an incremental route, GDS (`ECO_IN_PLACE=1`: the in-place route, which does not yet finish without markers) |
 | `make eco-views` | hand-off views of the ECO revision |
 | `make views` | hand-off views of the freeze revision: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode |
 | `make pin-order` | the pin order table of the integration notes (`doc/pin_order.rst`) from the routed DEF |
