@@ -82,6 +82,15 @@ clean::
 
     [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
     eco_fix: attempt 1 stopped on header_data\[646\]$_DFF_P_/SE without access point
+
+Sign-off of that database (``signoff run signoff/insch_ecmp_eco.toml -j 8``,
+without ``--record``; its record check compares with ``runs/signoff.csv``)::
+
+    OPEN  goals        4 of 5 items passed
+            fail nets_rerouted: 23362 (at most 829)
+    PASS  record       18 of 18 items passed
+    figures: setup_slack_ns=0.036346 hold_slack_ns=0.000464 power_mw=133.25 eco_cells_pct=1.2748
+    SIGNOFF OPEN insch_ecmp_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
     eco_fix: 2 cells added, 8 nets routed again
     detailed route: violations 66, 20, 18, 0 in 10.1 minutes
     func ss setup_wns 14.9  hold_wns 5.5
@@ -145,3 +154,17 @@ flow's own session after the ECO (``reports/eco_final_func.txt`` and
     func ff setup_wns 186.3 hold_wns 0.5
     shift ss setup_wns 5609.2 hold_wns 19.3
     shift ff setup_wns 5777.6 hold_wns 0.5
+
+Rebuild of the default chain
+----------------------------
+
+Commit b4ec78b moved the in-place route behind ``ECO_IN_PLACE=1`` and left the
+default chain's steps as released, with the SLVT step's paths given as
+settings. ``make eco eco-views`` in a clean clone of it, whose frozen database
+is byte-identical to the release's, rebuilt the ECO and its views in 48 minutes on
+eight threads. Its ``eco.def`` and ``eco.v`` are byte-identical to the
+release run's (MD5 193209367eaa... and c89ed6128158...), with the same
+per-mode timing as above and the same DRT-1231 stop and retry in the buffer
+step::
+
+    eco_fix: attempt 1 stopped on header_data\[646\]$_DFF_P_/SE without access point

@@ -170,3 +170,13 @@ without fill, taps and macros.
      - 212, 125, 102 markers on routed nets
      - not recorded
      - Routing changed nets on the routed database
+   * - default ECO chain rebuilt in a clean clone, ECO sign-off
+     - b4ec78b
+     - ECO to GDS and views, ECO sign-off
+     - +36.3 (sign-off)
+     - 0
+     - +0.46 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC; eco.def byte-identical to the release
+     - 5,529.3
+     - ECO revision

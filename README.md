@@ -19,7 +19,10 @@ north edge, with fill in green.
 
 ## Release
 
-Release 1.0 is commit bdab656. `make signoff` from a clean clone of it
+Release 1.0 is commit bdab656. Later commits add run records and put an
+in-place ECO route behind `ECO_IN_PLACE=1`; the default ECO chain of commit
+b4ec78b rebuilt the ECO revision byte for byte (`runs/eco.rst`, section
+Rebuild of the default chain). `make signoff` from a clean clone of bdab656
 (`runs/release.rst`) gave `SIGNOFF PASS insch_ecmp: 27 passed` and `SIGNOFF OPEN insch_ecmp_eco: 27 passed; open: goals`, and every own check, the
 four-state check and the floorplan check of both databases passed. The freeze
 revision `insch_ecmp`, for chip integration, is signed off. The ECO revision
