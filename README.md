@@ -88,7 +88,8 @@ Open:
   not check corner-to-corner spacing against special wiring, so that route
   failed sign-off on corner spacing on M2 and M3. Marker passes on the merged
   database (blocked added cells moved a row, M2 and M3 spacing tightened in
-  the routing session) brought the markers on routed nets from 212 to 102 in
+  the routing session; make run of commit 0983930) brought the markers on
+  routed nets from 212 to 102 in
   three passes but not to none, so the in-place chain stays behind
   `make eco ECO_IN_PLACE=1` and is not the ECO revision (`runs/eco_route.rst`).
   The buffer step still needs one retry after DRT-1231.
