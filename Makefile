@@ -61,18 +61,35 @@ formal:
 	$(MAKE) -C formal all faults
 
 # whole sign-off, outside continuous integration: rebuilds to GDS, then the command and the
-# project's own checks, and fails at the end if any of them failed
+# project's own checks on both revisions
+# The summary says PASS only when each level's verdict is SIGNOFF PASS and every own check passes,
+# and otherwise names each level that is open or failed and each check that failed.
 signoff: final views eco eco-views
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed signoff"; \
+	@$(MAKE) --no-print-directory signoff-run
+
+# the same on the databases as built
+.PHONY: signoff-run
+signoff-run:
+	@mkdir -p build/signoff; \
+	open=""; failed=""; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG); do \
+	    level=$$(basename $$config .toml); \
+	    signoff run $$config -j $(SIGNOFF_THREADS) --record 2>&1 | tee build/signoff/$$level.log; \
+	    verdict=$$(grep "^SIGNOFF " build/signoff/$$level.log | tail -n 1); \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS "*) ;; \
+	        "SIGNOFF OPEN "*) open="$$open $$level ($$(echo "$$verdict" | grep -o "open: [^;]*"))";; \
+	        *) failed="$$failed $$level ($${verdict:-no verdict})";; \
+	    esac; \
+	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed own-checks"; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/eco.odb || failed="$$failed own-checks-eco"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	for db in final eco; do \
 	    CHECK_DB=$(FLOW_BUILD)/$$db.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan-$$db"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed$${open:+; open:$$open}"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "MAKE SIGNOFF OPEN:$$open"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 
 # pin order table of the integration notes, from the routed DEF

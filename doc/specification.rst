@@ -673,35 +673,55 @@ the hold uncertainty to 10 ps and lowers the data transition limit to 90 ps,
 and it keeps the setup uncertainty and the clock transition limit.
 
 The edits are made in shift mode and then in functional mode, each in its own
-session, on the frozen database's extracted parasitics. Slew is repaired to
-the 90 ps limit less 5%, and hold to 5 ps over the new uncertainty. Only new
+session, on the frozen database's extracted parasitics. First the driver of
+every net over the 90 ps limit less 2% goes to its SLVT twin, in rounds,
+because a faster driver also sharpens the next stage's input. The twin has the
+same footprint and pins, so no wire changes. The guard is small because the
+frozen nets keep their wires and the flow's extraction gives the same
+transition as sign-off on them. Nets still over that limit are then repaired
+by resizing and buffering, and hold to 5 ps over the new uncertainty. Only new
 and resized cells may move in legalization. A resized cell that legalization
 moves gets its frozen master and place back and is kept from resizing, and
-the next repair buffers its net, so that no frozen cell moves at all. Every
-signal and clock net is then routed again from the updated global route, as
-in the closure stage, and the power grid's wires stay.
+the next repair buffers its net, so that no frozen cell moves at all. A flop
+is never resized to another footprint, because its clock pin would move.
 
-The new routes move the transition of some nets that were not edited. On the
-routed parasitics, the driver of each net over the limit less 5% is swapped to
-its SLVT twin, which has the same footprint and pins, so no wire changes. A
-net that stays over the limit because of its wire is buffered, and only the
-nets on the new buffers are routed again. Where that incremental route stops
-on a pin without an access point (DRT-1231), the next attempt starts again
-from the SLVT step's database and also routes the nets of that pin's cell.
-The stop comes from frozen wires that end on the M2 bar of an SDFH scan pin
-away from its access points, at the edge of a routing window.
+Only the following nets are routed again, and every other wire stays as
+frozen. The rule is applied to the edit database before the route, and the
+count that it gives is the goal on ``nets_rerouted``.
 
-The ECO should keep every wire that no edit needs. A route of only the
-changed nets, with every other wire held as fixed special wiring
-(``eco/route_nets.sh``), routes without DRT-1231 and keeps every clock wire,
-but the router does not check corner-to-corner spacing against special
-wiring, and its database failed sign-off on that rule between new and held
-wires. Marker passes on the merged database, with the added cells of blocked
-pins moved a row and M2 and M3 spacing tightened in the routing session, left
-fewer markers each pass but did not reach none, so the ECO still routes every
-signal and clock net again, and the in-place chain stands behind
-``ECO_IN_PLACE=1``. The goal on ``nets_rerouted`` is therefore not met, and it
-is listed in ``signoff/pending``.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Nets
+     - Cause
+   * - Every net of a cell that an edit adds, moves or gives another footprint
+     - The net has no wires after the edit (an SLVT twin keeps its wires).
+   * - Every signal net with a frozen M1 or M2 wire, V1 via or V2 via over such
+       a cell
+     - The wire covers the cell's pins.
+   * - Every signal net whose frozen M2 wire ends on the M2 bar of an SDFH scan
+       pin at the edge of a routing window (seven global-route cells), with no
+       V1 via on one of that pin's access points
+     - The router rebuilds the net's connection to that pin and stops with
+       DRT-1231.
+
+Clock nets are never routed again. Before the route, an added cell that lies
+under a clock net's M1 or M2 wire or lowest via moves to the nearest free sites
+clear of them, within three rows. The route runs in a session of its own
+(``eco/route_nets.sh``), in which every other net keeps its wires as fixed
+wiring. The router does not rip fixed wiring up and checks every rule against
+it. The new wires are then copied into the edit database, and each pass ends
+with a design rule check of the merged database. The routed nets of a marker
+are routed again in the next pass, and an added cell at a marker with a held
+net moves a row. No further net is released after the first pass.
+
+After the route, the driver of each net over the limit less 2% on the routed
+parasitics goes to its SLVT twin. Buffers for the nets that stay over the
+limit and hold repair on the routed parasitics follow, and their nets are
+routed by the same rule. Where nothing is left to repair, no net is routed.
+The route of every signal and clock net, which release 1.0 used, stays behind
+``make eco ECO_IN_PLACE=0`` with its margin of 5% on the transition limit.
 
 The revision has its own sign-off configuration,
 ``signoff/insch_ecmp_eco.toml``, with the same limits. Its reference netlist
@@ -709,8 +729,7 @@ is the frozen layout's netlist, against which equivalence is proved. Its
 ``[frozen]`` table keeps the ports, the logic apart from sizes and buffers,
 the clock tree, the placement of every frozen cell, the pins, their order and
 the outline. Goals hold the added and resized cells to 3% of the frozen
-standard cells and the nets routed again to the 829 nets on the cells that
-the edits change. After the ECO, setup and hold of both modes at SS and FF are
+standard cells and the nets routed again to the count of the rule above. After the ECO, setup and hold of both modes at SS and FF are
 reported in ``build/flow/reports/eco_final_func.txt`` and
 ``eco_final_shift.txt``.
 

@@ -1,17 +1,20 @@
-"""Moves the wiring of routed DEF nets into SPECIALNETS, and takes the newly routed nets out.
+"""Holds the wiring of routed DEF nets as fixed wiring, and takes the nets to route out.
 
-hold BASE.def NETS.txt OUT.def ROUTE.txt PATCHES.txt [CELLS.txt...]
-    Every net with wiring, except those listed in NETS.txt (one name a line), becomes a special
-    net whose wiring is the same set of shapes. The router then treats it as fixed and never
-    rebuilds its connections to pins. Signal nets whose M1 or M2 wires or lowest vias lie over a
-    changed cell (CELLS.txt, "xmin ymin xmax ymax name" a line) lose their wiring instead, and
-    ROUTE.txt lists them with the nets of NETS.txt. Each line of PATCHES.txt ("net layer xmin
-    ymin xmax ymax", DEF units) adds a shape to a held net or a supply net in OUT.def only.
+hold BASE.def NETS.txt OUT.def ROUTE.txt CELLS.txt [PINS.txt]
+    Every other net with wiring keeps it as FIXED wiring, which the router does not rip up, and
+    against which it checks every rule. Signal nets whose M1 or M2
+    wires or lowest vias lie over a changed cell (CELLS.txt, "xmin ymin xmax ymax name" a line)
+    lose their wiring instead, and so do those whose M2 wire ends on the bar of an SDFH scan pin
+    at a routing-window edge away from the pin's access points (PINS.txt, from route_nets.tcl).
+    ROUTE.txt lists them with the nets of NETS.txt.
 markers CHECK.rpt ROUTED.txt BASE.def RIP.txt PAIRS.txt
     Reads the markers of a design rule check of the merged database and leaves those between
     held nets alone. Every net of ROUTED.txt (the nets routed so far) in a marker goes to
     RIP.txt, and each pair of it with a held or supply net of the marker to PAIRS.txt
     ("routed held signal|clock|supply type layer xmin ymin xmax ymax", DEF units).
+clock_boxes BASE.def OUT.txt
+    Writes the boxes of the M1 and M2 wires and lowest vias of the clock nets, which never move,
+    so that added cells can be kept from under them.
 guides GUIDES.txt NETS.txt OUT.txt
     Keeps the route guides of the listed nets.
 extract ROUTED.def NETS.txt OUT.def
@@ -24,7 +27,6 @@ import sys
 
 # default wire widths of the routing layers (asap7_tech_1x LEF, DEF units)
 WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
-VIA_TOP = {f"VIA{low}{low + 1}": f"M{low + 1}" for low in range(1, 9)}
 
 
 def read_lines(path):
@@ -56,55 +58,6 @@ def entries(lines, start, end):
 def net_names(path):
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
-
-
-def special_wiring(statements, net):
-    """Turns regular wiring statements into special ones with explicit widths and extensions."""
-    result = []
-    for statement in statements:
-        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
-        layer = tokens[0]
-        tokens = [token for token in tokens[1:] if token != "TAPER"]
-        width = WIDTH[layer]
-        if "RECT" in tokens:
-            x, y = int(tokens[1]), int(tokens[2])
-            offsets = [int(value) for value in tokens[tokens.index("RECT") + 2:][:4]]
-            x1, y1, x2, y2 = x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]
-            if (y2 - y1) % 2 == 0 and (x2 - x1 >= y2 - y1 or (x2 - x1) % 2):
-                result.append(f"{layer} {y2 - y1} ( {x1} {(y1 + y2) // 2} 0 ) ( {x2} * 0 )")
-            elif (x2 - x1) % 2 == 0:
-                result.append(f"{layer} {x2 - x1} ( {(x1 + x2) // 2} {y1} 0 ) ( * {y2} 0 )")
-            else:
-                raise SystemExit(f"def_wires: net {net} has a patch with odd sides: {statement}")
-            continue
-        points = []
-        via = None
-        index = 0
-        while index < len(tokens):
-            if tokens[index] == "(":
-                close = tokens.index(")", index)
-                points.append(tokens[index + 1:close])
-                index = close + 1
-            elif tokens[index] in VIA_TOP:
-                if via is not None or index != len(tokens) - 1:
-                    raise SystemExit(f"def_wires: net {net} has an unexpected via: {statement}")
-                via = tokens[index]
-                index += 1
-            else:
-                raise SystemExit(f"def_wires: net {net} has an unread token {tokens[index]}: {statement}")
-        parts = []
-        for point in points:
-            x, y = point[0], point[1]
-            extension = point[2] if len(point) > 2 else str(width // 2)
-            parts.append(f"( {x} {y} {extension} )")
-        if via is not None:
-            if len(points) != 1:
-                raise SystemExit(f"def_wires: net {net} has a via after a segment: {statement}")
-            parts = [f"( {points[0][0]} {points[0][1]} )", via]
-        elif len(points) != 2:
-            raise SystemExit(f"def_wires: net {net} has a path of {len(points)} points: {statement}")
-        result.append(f"{layer} {width} " + " ".join(parts))
-    return result
 
 
 def split_entry(lines, first, last):
@@ -164,83 +117,94 @@ def crosses(shape, boxes, starts):
     return False
 
 
-def read_patches(path):
-    patches = {}
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields:
-                patches.setdefault(fields[0], []).append((fields[1], *(int(value) for value in fields[2:6])))
-    return patches
+def scan_pin_ends(pins_file, wiring):
+    """Nets whose frozen M2 wire ends on the M2 bar of an SDFH scan pin at the edge of a routing
+    window, with no V1 via on an access point of that pin (the cause of DRT-1231)."""
+    with open(pins_file) as handle:
+        header = handle.readline().split()
+        if header[:1] != ["window"]:
+            raise SystemExit(f"def_wires: {pins_file} does not begin with the routing window")
+        window = int(header[1])
+        rows = [line.rstrip("\n").split(" ") for line in handle if line.strip()]
+    found = set()
+    for row in rows:
+        if len(row) != 7:
+            raise SystemExit(f"def_wires: unread pin line: {' '.join(row)}")
+        inst, pin, net, x, y, points, bars = row
+        if net not in wiring:
+            continue
+        x, y = int(x), int(y)
+        access = {(x + int(point.split(",")[0]), y + int(point.split(",")[1])) for point in points.split(";") if point}
+        boxes = [tuple(int(value) for value in bar.split(",")) for bar in bars.split(";") if bar]
+        segments, landings = wiring[net]
+        if access & landings:
+            continue
+        for x1, y1, x2, y2 in segments:
+            for bx1, by1, bx2, by2 in boxes:
+                if by1 <= y2 and y1 <= by2 and any(bx1 <= end <= bx2 and end % window == 0 for end in (x1, x2)):
+                    found.add(net)
+    return found
 
 
-def patch_wiring(patches):
-    """Special wiring statements for keep-out boxes, each at least 2 units wide and even."""
-    result = []
-    for layer, x1, y1, x2, y2 in patches:
-        if x2 - x1 < 2:
-            x1, x2 = x1 - 1, x2 + 1
-        if y2 - y1 < 2:
-            y1, y2 = y1 - 1, y2 + 1
-        x2 += (x2 - x1) % 2
-        y2 += (y2 - y1) % 2
-        if x2 - x1 >= y2 - y1:
-            result.append(f"{layer} {y2 - y1} ( {x1} {(y1 + y2) // 2} 0 ) ( {x2} * 0 )")
-        else:
-            result.append(f"{layer} {x2 - x1} ( {(x1 + x2) // 2} {y1} 0 ) ( * {y2} 0 )")
-    return result
+def m2_paths(statements):
+    """The M2 path segments and the V1 via places of one net's wiring."""
+    segments = []
+    landings = set()
+    for statement in statements:
+        tokens = statement.split()
+        points = [group.split() for group in re.findall(r"\(([^)]*)\)", statement)]
+        x, y = int(points[0][0]), int(points[0][1])
+        if tokens[-1] == "VIA12":
+            landings.add((x, y))
+        elif tokens[0] == "M2" and "RECT" not in tokens and not tokens[-1].startswith("VIA") and len(points) >= 2:
+            x2 = x if points[1][0] == "*" else int(points[1][0])
+            y2 = y if points[1][1] == "*" else int(points[1][1])
+            segments.append((min(x, x2), min(y, y2), max(x, x2), max(y, y2)))
+    return segments, landings
 
 
-def hold(base, nets_file, out, route_file, patches_file, *cell_files):
+def hold(base, nets_file, out, route_file, cells_file, pins_file=None):
     lines = read_lines(base)
     routed = net_names(nets_file)
-    patches = read_patches(patches_file)
-    boxes = cell_boxes(cell_files)
+    boxes = cell_boxes([cells_file])
     starts = [box[0] for box in boxes]
     start, end = section(lines, "NETS")
-    kept = []
-    moved = []
-    released = []
-    patched = 0
+    parsed = []
     for name, first, last in entries(lines, start, end):
         head, statements = split_entry(lines, first, last)
+        parsed.append((name, first, last, head, statements))
+    pin_ends = set()
+    if pins_file:
+        wiring = {name: m2_paths(statements) for name, _, _, head, statements in parsed
+                  if statements and name not in routed and "+ USE CLOCK" not in head}
+        pin_ends = scan_pin_ends(pins_file, wiring)
+    kept = []
+    over = []
+    held = 0
+    for name, first, last, head, statements in parsed:
         if not statements or name in routed:
             kept.append("\n".join(lines[first:last + 1]))
             continue
         clock = "+ USE CLOCK" in head
-        if not clock and any(crosses(shape, boxes, starts) for shape in lower_shapes(statements)):
-            released.append(name)
+        if not clock and (name in pin_ends or any(crosses(shape, boxes, starts) for shape in lower_shapes(statements))):
+            if name not in pin_ends:
+                over.append(name)
             kept.append(head + " ;")
             continue
-        head = re.sub(r" \+ NONDEFAULTRULE \S+", "", head)
-        wiring = special_wiring(statements, name) + patch_wiring(patches.get(name, []))
-        patched += len(patches.get(name, []))
-        moved.append(f"{head}\n  + ROUTED " + "\n    NEW ".join(wiring) + " ;")
-    special_start, special_end = section(lines, "SPECIALNETS")
-    special_count = int(lines[special_start].split()[1])
-    output = lines[:special_start]
-    output.append(f"SPECIALNETS {special_count + len(moved)} ;")
-    # keep-out boxes on the supply nets go in as further routed groups of their entries
-    for name, first, last in entries(lines, special_start, special_end):
-        entry = lines[first:last + 1]
-        if name in patches:
-            text = entry[-1].rstrip()
-            entry[-1] = text[:-1] + "".join(f"\n  + ROUTED {statement}" for statement in
-                                            patch_wiring(patches[name])) + " ;"
-            patched += len(patches[name])
-        output.extend(entry)
-    output.extend(moved)
-    output.extend(lines[special_end:start])
-    output.append(f"NETS {len(kept)} ;")
-    output.extend(kept)
-    output.extend(lines[end:])
+        text = "\n".join(lines[first:last + 1])
+        if text.count("+ ROUTED") != 1:
+            raise SystemExit(f"def_wires: net {name} has not one routed wiring")
+        kept.append(text.replace("+ ROUTED", "+ FIXED"))
+        held += 1
+    output = lines[:start] + [f"NETS {len(kept)} ;"] + kept + lines[end:]
     with open(out, "w") as handle:
         handle.write("\n".join(output))
+    released = sorted(routed) + sorted(over) + sorted(pin_ends)
     with open(route_file, "w") as handle:
-        handle.write("\n".join(sorted(routed) + sorted(released)) + "\n")
-    print(f"def_wires: {len(routed)} nets without wires, {len(released)} nets with wires over "
-          f"{len(boxes)} changed cells released, {len(moved)} nets held as special wiring, "
-          f"{patched} keep-out boxes")
+        handle.write("".join(name + "\n" for name in released))
+    print(f"def_wires: {len(routed)} nets without wires, {len(over)} nets with wires over "
+          f"{len(boxes)} changed cells and {len(pin_ends)} nets with wire ends on scan pins released, "
+          f"{held} nets held as fixed wiring")
 
 
 def markers(report, routed_file, base, rip_file, pairs_file):
@@ -258,6 +222,7 @@ def markers(report, routed_file, base, rip_file, pairs_file):
     pairs = []
     counted = 0
     ignored = 0
+    single = 0
     index = 0
     while index < len(text):
         line = text[index].strip()
@@ -279,6 +244,11 @@ def markers(report, routed_file, base, rip_file, pairs_file):
         if not any(net in routed for net in nets):
             ignored += 1
             continue
+        # A marker between shapes of one net alone cannot be mended by routing that net against
+        # the others, so it is left to sign-off's routing and DRC checks.
+        if len(set(nets)) == 1:
+            single += 1
+            continue
         counted += 1
         for net in nets:
             if net in routed:
@@ -294,7 +264,8 @@ def markers(report, routed_file, base, rip_file, pairs_file):
         handle.write("".join(net + "\n" for net in sorted(rip)))
     with open(pairs_file, "w") as handle:
         handle.write("".join(pair + "\n" for pair in pairs))
-    print(f"def_wires: {counted} markers on routed nets, {ignored} between held nets left alone; "
+    print(f"def_wires: {counted} markers on routed nets, {single} on one routed net only and "
+          f"{ignored} between held nets left alone; "
           f"{len(rip)} routed nets to route again, {len(pairs)} with a held or supply net")
 
 
@@ -314,6 +285,19 @@ def extract(routed_def, nets_file, out):
     with open(out, "w") as handle:
         handle.write("\n".join(found) + "\n")
     print(f"def_wires: {len(found)} routed nets extracted")
+
+
+def clock_boxes(base, out):
+    lines = read_lines(base)
+    start, end = section(lines, "NETS")
+    boxes = []
+    for name, first, last in entries(lines, start, end):
+        head, statements = split_entry(lines, first, last)
+        if "+ USE CLOCK" in head:
+            boxes.extend(lower_shapes(statements))
+    with open(out, "w") as handle:
+        handle.write("".join(" ".join(str(value) for value in box) + "\n" for box in sorted(boxes)))
+    print(f"def_wires: {len(boxes)} clock wire boxes on M1 and M2")
 
 
 def guides(guides_file, nets_file, out):
@@ -336,10 +320,12 @@ def guides(guides_file, nets_file, out):
 
 if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
-    if command == "hold" and len(sys.argv) >= 7:
+    if command == "hold" and len(sys.argv) in (7, 8):
         hold(*sys.argv[2:])
     elif command == "markers" and len(sys.argv) == 7:
         markers(*sys.argv[2:])
+    elif command == "clock_boxes" and len(sys.argv) == 4:
+        clock_boxes(*sys.argv[2:])
     elif command == "guides" and len(sys.argv) == 5:
         guides(*sys.argv[2:])
     elif command == "extract" and len(sys.argv) == 5:

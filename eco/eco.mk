@@ -1,8 +1,14 @@
 # ECO on the frozen routed database: build/flow/final.odb stays as the frozen flow writes it
 SDC_ECO = eco/insch_ecmp_eco.sdc
-ECO_SLEW_MARGIN = 5
+ECO_IN_PLACE = 1
 ECO_HOLD_MARGIN = 5
-ECO_IN_PLACE = 0
+# The route in place keeps the frozen wires, whose extracted transition equals sign-off's, so
+# its guard on the limit is smaller than that of the route of every net.
+ifeq ($(ECO_IN_PLACE),1)
+ECO_SLEW_MARGIN = 2
+else
+ECO_SLEW_MARGIN = 5
+endif
 ECO_SETTINGS = $(BACKEND_SETTINGS) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN_PLACE=$(ECO_IN_PLACE)
 ECO_ENV = $(FLOW_ENV) SDC_ECO=$(SDC_ECO) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN_PLACE=$(ECO_IN_PLACE)
 
@@ -12,8 +18,8 @@ eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds
 
 ECO_ROUTE = eco/route_nets.sh eco/route_nets.tcl eco/def_wires.py eco/eco_timing.tcl
 
-$(eval $(call flow_signature,eco,eco/eco.tcl eco/eco_route.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
-$(eval $(call flow_signature,eco_vt,eco/eco_vt.tcl $(SDC_ECO) flow/libraries.tcl $(SDC_FUNC),$(ECO_SETTINGS)))
+$(eval $(call flow_signature,eco,eco/eco.tcl eco/vt_swap.tcl eco/eco_route.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
+$(eval $(call flow_signature,eco_vt,eco/eco_vt.tcl eco/vt_swap.tcl $(SDC_ECO) flow/libraries.tcl $(SDC_FUNC),$(ECO_SETTINGS)))
 $(eval $(call flow_signature,eco_fix,eco/eco_fix.tcl eco/eco_fix.sh eco/eco_fix_in_place.tcl eco/eco_vt.tcl eco/eco_final.tcl $(ECO_ROUTE) $(SDC_ECO) flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS)))
 
 # edits in shift mode, then in func mode, each on the frozen database's SPEF
@@ -31,8 +37,9 @@ $(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/signatures/eco_vt $(FLOW_BUILD)/eco_rout
 	    ECO_VT_TAG=eco_vt $(OPENROAD) eco/eco_vt.tcl)
 
 ifneq ($(ECO_IN_PLACE),1)
-# One detailed route of every signal and clock net, then buffers on the nets that stay over the
-# limit, with only their nets routed again and a retry after DRT-1231 (eco/eco_fix.sh).
+# ECO_IN_PLACE=0, the chain of release 1.0: one detailed route of every signal and clock net,
+# then buffers on the nets that stay over the limit, with only their nets routed again and a
+# retry after DRT-1231 (eco/eco_fix.sh).
 $(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
 	$(call flow_run,eco_3_route,env $(ECO_ENV) ECO_EDITS=$< $(OPENROAD) eco/eco_route.tcl)
 
@@ -42,20 +49,20 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/signatures/eco_fix $(FLOW_BUILD)/eco_vt.odb
 	$(call flow_run,eco_5_func,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
 	$(call flow_run,eco_5_shift,env $(ECO_ENV) ECO_MODE=shift ECO_TAG=eco_final ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
 else
-# ECO_IN_PLACE=1: only the nets that the edits left without wires, with every other wire kept
-# (eco/route_nets.sh), then buffers and hold repair on the routed parasitics, whose nets are
-# routed in the same way, and SLVT drivers again for nets that those routes left over the limit.
-# It has not yet reached a route without markers (runs/eco_route.rst).
+# The route in place: the nets that the edits left without wires and the neighbours that the
+# rule of the specification releases, with every other wire kept (eco/route_nets.sh), then
+# buffers and hold repair on the routed parasitics, whose nets are routed in the same way, and
+# SLVT drivers again for nets that those routes left over the limit.
 $(FLOW_BUILD)/eco_routed.odb: $(FLOW_BUILD)/eco_2_func.odb
 	$(call flow_run,eco_3_route,env $(ECO_ENV) OPENROAD="$(OPENROAD)" \
-	    eco/route_nets.sh $< $@ $(FLOW_BUILD)/eco_route $(FLOW_BUILD)/eco_1_shift.odb.added $(FLOW_BUILD)/eco_2_func.odb.added)
+	    eco/route_nets.sh $< $@ $(FLOW_BUILD)/eco_route $(FLOW_BUILD)/eco_1_shift.odb.changed $(FLOW_BUILD)/eco_2_func.odb.changed)
 	$(call flow_run,eco_3_timing,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_routed ECO_DB=$@ $(OPENROAD) eco/eco_timing.tcl)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/signatures/eco_fix $(FLOW_BUILD)/eco_vt.odb
 	$(call flow_run,eco_5_fix,env $(ECO_ENV) $(OPENROAD) eco/eco_fix_in_place.tcl)
 	$(call flow_run,eco_5_route,env $(ECO_ENV) OPENROAD="$(OPENROAD)" \
 	    eco/route_nets.sh $(FLOW_BUILD)/eco_fix_edits.odb $(FLOW_BUILD)/eco_fix_routed.odb $(FLOW_BUILD)/eco_fix_route \
-	    $(FLOW_BUILD)/eco_1_shift.odb.added $(FLOW_BUILD)/eco_2_func.odb.added $(FLOW_BUILD)/eco_fix_edits.odb.added)
+	    $(FLOW_BUILD)/eco_fix_edits.odb.changed)
 	$(call flow_run,eco_5_timing,env $(ECO_ENV) ECO_MODE=func ECO_TAG=eco_fix_routed ECO_DB=$(FLOW_BUILD)/eco_fix_routed.odb \
 	    $(OPENROAD) eco/eco_timing.tcl)
 	$(call flow_run,eco_5_vt,env $(ECO_ENV) ECO_VT_IN=$(FLOW_BUILD)/eco_fix_routed.odb ECO_VT_OUT=$@ \

@@ -43,6 +43,18 @@ read_spef -corner ff $::env(ECO_SPEF)
 timing_summary $reports/eco_${mode}_before.txt
 report_check_types -max_slew -violators > $reports/eco_${mode}_slew_before.txt
 
+# drivers of slow nets to SLVT
+# In the route in place, the SLVT twin of a driver mends its net with no new wire, so the twins
+# come first and the repair below sees only the nets that they leave.
+source eco/vt_swap.tcl
+set swapped {}
+if {$in_place} {
+    set slew_limit [expr {90.0 * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+    lassign [swap_slow_drivers $slew_limit eco_$mode] swapped unfixed
+    puts "eco: [llength $swapped] drivers to SLVT, [llength $unfixed] nets left over [format %.1f $slew_limit] ps"
+    timing_summary $reports/eco_${mode}_swapped.txt
+}
+
 # edits
 # Only new and resized cells may move in legalization, so every other cell is locked around it.
 remove_fillers
@@ -124,23 +136,30 @@ foreach inst [$block getInsts] {
         puts "eco: moved $name"
     }
 }
-puts "eco: $added cells added, $resized resized, $moved moved in $mode mode"
+puts "eco: $added cells added, $resized resized, $moved moved in $mode mode, besides [llength $swapped] SLVT twins"
 
-# For the route in place: names of the added cells, which the route step may move to reach their
-# pins, and no wires on the nets of added, resized and moved cells, which it routes again.
+# For the route in place: the cells that the route step must reach, and no wires on their nets
+# A cell counts as changed when it is new, moved, or has another footprint. An SLVT twin keeps
+# its wires.
 if {$in_place} {
-    set file [open $::env(ECO_EDITS).added w]
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            puts $file [$inst getName]
-        }
-    }
-    close $file
+    set file [open $::env(ECO_EDITS).changed w]
     set cleared 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            set kind added
+        } else {
+            lassign [dict get $before $name] frozen_master location orient
+            if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+                set kind moved
+            } elseif {[footprint $frozen_master] ne [footprint $master]} {
+                set kind resized
+            } else {
+                continue
+            }
+        }
+        puts $file "$name $kind"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -151,6 +170,7 @@ if {$in_place} {
             }
         }
     }
+    close $file
     puts "eco: wires of $cleared nets removed"
 }
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt

@@ -44,7 +44,7 @@ check_placement
 
 # wires of the nets on new cells, whose names the route step reads
 set cleared 0
-set file [open $build/eco_fix_edits.odb.added w]
+set file [open $build/eco_fix_edits.odb.changed w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    puts $file $name
+    puts $file "$name added"
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue

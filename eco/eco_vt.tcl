@@ -20,44 +20,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set limit [expr {90.0 * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 
-proc slow_nets {limit} {
-    set found {}
-    foreach net [get_nets *] {
-        foreach pin [get_pins -of_objects $net] {
-            if {[get_property $pin slew_max] > $limit} {
-                lappend found $net
-                break
-            }
-        }
-    }
-    return $found
-}
-
-set swapped {}
-set unfixed {}
-for {set round 1} {$round <= 3} {incr round} {
-    set nets [slow_nets $limit]
-    puts "eco_vt: round $round, [llength $nets] nets over [format %.1f $limit] ps"
-    if {![llength $nets]} break
-    foreach net $nets {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            lappend unfixed [get_full_name $net]
-            continue
-        }
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [$db findMaster $twin] eq "NULL"} {
-            lappend unfixed [get_full_name $net]
-            continue
-        }
-        replace_cell $name $twin
-        lappend swapped $name
-        puts "eco_vt: $name $master to $twin"
-    }
-}
-puts "eco_vt: [llength $swapped] drivers to SLVT, [llength [lsort -unique $unfixed]] nets without a faster twin"
+source eco/vt_swap.tcl
+lassign [swap_slow_drivers $limit eco_vt] swapped unfixed
+puts "eco_vt: [llength $swapped] drivers to SLVT, [llength $unfixed] nets without a faster twin"
 
 # timing after the swaps
 set report [open $reports/$report_name.txt w]

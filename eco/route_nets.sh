@@ -1,39 +1,65 @@
 #!/bin/bash
-# route_nets.sh IN.odb OUT.odb WORK [ADDED.txt...]
-# Routes the nets of IN.odb that have no wires and keeps every other wire as it is. The router
-# works in a session in which the other nets are held as special wiring (eco/route_nets.tcl),
-# where it does not check corner-to-corner spacing against them; a stricter M2 and M3 spacing in
-# that session stands in for the rule. Each pass ends with a design rule check of the merged
-# database, in which every net is regular wiring again, and the routed nets of its markers are
-# routed again in the next pass. Where a marker with a held or supply net touches an added cell
-# (named in the ADDED files) of the routed net, the cell moves a row; elsewhere the held signal
-# net of a short or of a cut-layer marker is routed too, and markers above M3 leave their box as
-# a keep-out shape on the held or supply net. Clock nets are never routed.
+# route_nets.sh IN.odb OUT.odb WORK CHANGED.txt...
+# Routes the nets of IN.odb that have no wires, with the signal nets whose frozen M1 or M2 wires
+# or lowest vias lie over a changed cell (named in the CHANGED files) and those whose frozen wire
+# ends on an SDFH scan pin where the router would stop (DRT-1231), and keeps every other wire as
+# it is. Added cells under clock wires move clear of them first. The router works in a session in
+# which the other nets are held as fixed wiring (eco/route_nets.tcl). Each pass ends with a
+# design rule check of the merged database, and the routed nets of its markers are routed again
+# in the next pass. Where a marker with a held or supply net touches an added cell of the routed
+# net, the cell moves a row. Clock nets are never routed, and no held net is released after the
+# first pass.
 set -euo pipefail
 in=$1
 out=$2
 work=$3
 shift 3
+changed="$*"
 mkdir -p "$work"
 rm -rf "$work"/*
-: > "$work/patches.txt"
-touch "$work/none.cells"
 : > "$work/routed.txt"
 report=$FLOW_BUILD/reports/$(basename "$work").txt
 : > "$report"
 
-from=$in
+# added cells clear of clock wires
+mkdir -p "$work/place"
+ECO_STEP=list ECO_IN=$in ECO_WORK=$work/place $OPENROAD eco/route_nets.tcl
+python3 eco/def_wires.py clock_boxes "$work/place/base.def" "$work/clock.txt"
+ECO_STEP=place ECO_IN=$in ECO_OUT=$work/placed.odb ECO_CLOCK=$work/clock.txt ECO_CHANGED="$changed" \
+    ECO_WORK=$work/place $OPENROAD eco/route_nets.tcl | tee "$work/place/place.log"
+grep "added cells under clock wires" "$work/place/place.log" >> "$report"
+
+from=$work/placed.odb
 for pass in 1 2 3 4 5 6; do
     dir=$work/pass$pass
     mkdir -p "$dir"
-    ECO_STEP=list ECO_IN=$from ECO_WORK=$dir $OPENROAD eco/route_nets.tcl
-    python3 eco/def_wires.py hold "$dir/base.def" "$dir/nets.txt" "$dir/held.def" "$dir/route.txt" \
-        "$work/patches.txt" "$work/none.cells"
+    if [ "$pass" = 1 ]; then
+        ECO_STEP=list ECO_IN=$from ECO_WORK=$dir ECO_CHANGED="$changed" $OPENROAD eco/route_nets.tcl
+    else
+        ECO_STEP=list ECO_IN=$from ECO_WORK=$dir $OPENROAD eco/route_nets.tcl
+    fi
+    if [ "$pass" = 1 ]; then
+        python3 eco/def_wires.py hold "$dir/base.def" "$dir/nets.txt" "$dir/held.def" "$dir/route.txt" \
+            "$dir/cells.txt" "$dir/pins.txt" | tee "$dir/hold.txt"
+    else
+        python3 eco/def_wires.py hold "$dir/base.def" "$dir/nets.txt" "$dir/held.def" "$dir/route.txt" \
+            "$dir/cells.txt" | tee "$dir/hold.txt"
+    fi
+    if [ "$pass" = 1 ]; then
+        # the nets that the rule routes again, counted before the route
+        count=$(grep -c . "$dir/route.txt" || true)
+        echo "nets_to_route $count ($(cat "$dir/hold.txt"))" >> "$report"
+        if [ "$count" = 0 ]; then
+            cp "$from" "$out"
+            echo "nets_routed 0" >> "$report"
+            echo "route_nets: no net to route"
+            exit 0
+        fi
+    fi
     python3 eco/def_wires.py guides "$dir/guides.txt" "$dir/route.txt" "$dir/held_guides.txt"
-    # The router's markers stay near 100 after its eighth iteration (pins that held wires cover,
-    # which the next pass mends), and its stubborn-tiles iteration (the twelfth or thirteenth)
-    # took 32 to 34 GB and was stopped by the kernel, so each pass ends before it.
-    iterations=8
+    # Each pass stops after twenty iterations, and the next pass starts from the check of the
+    # merged database.
+    iterations=20
     ECO_STEP=route ECO_WORK=$dir ECO_ITERATIONS=$iterations $OPENROAD eco/route_nets.tcl
     python3 eco/def_wires.py extract "$dir/routed.def" "$dir/route.txt" "$dir/routed_nets.def"
     ECO_STEP=merge ECO_IN=$from ECO_OUT=$out ECO_WORK=$dir $OPENROAD eco/route_nets.tcl
@@ -49,7 +75,8 @@ for pass in 1 2 3 4 5 6; do
         exit 0
     fi
     ECO_STEP=rip ECO_IN=$out ECO_OUT=$work/rip.odb ECO_NETS=$dir/rip.txt ECO_PAIRS=$dir/pairs.txt \
-        ECO_PATCHES=$work/patches.txt ECO_MOVABLE="$*" ECO_WORK=$dir $OPENROAD eco/route_nets.tcl | tee "$dir/rip.log"
+        ECO_CLOCK=$work/clock.txt ECO_CHANGED="$changed" ECO_WORK=$dir \
+        $OPENROAD eco/route_nets.tcl | tee "$dir/rip.log"
     grep "added cells moved" "$dir/rip.log" >> "$report"
     from=$work/rip.odb
 done

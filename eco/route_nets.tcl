@@ -3,15 +3,139 @@ set platform $::env(FLOW_PLATFORM)
 set work $::env(ECO_WORK)
 set_thread_count $::env(FLOW_THREADS)
 
-# Routes the nets that an edit left without wires, and keeps the other wires. On the routed
-# database the detailed router rebuilds every routed net's connections to its pins, and stopped
-# with DRT-1231 where a frozen wire ends on the M2 bar of an SDFH scan pin in a routing window
-# that holds none of the pin's access points. It also moves neighbouring wires. In a session of
-# its own, every routed net is therefore a special net with the same shapes, which the router
-# treats as fixed, and the new wires are copied back into the edit database. In that session the
-# router does not check corner-to-corner spacing between its wires and special wiring, so the
-# route step tightens M2 and M3 spacing, and every pass ends with a check of the merged database
-# (eco/route_nets.sh).
+proc read_names {path} {
+    set file [open $path]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    return $names
+}
+
+# changed cells of the edit sessions' files ("name added|resized|moved" a line), added wins
+proc read_changed {paths} {
+    set changed [dict create]
+    foreach path $paths {
+        foreach line [read_names $path] {
+            if {$line eq ""} continue
+            lassign $line name kind
+            if {![dict exists $changed $name] || $kind eq "added"} { dict set changed $name $kind }
+        }
+    }
+    return $changed
+}
+
+# Moves each cell to the nearest free sites, on the site grid and in the row's orientation, in
+# the rows at the given offsets (in rows), where it overlaps none of the boxes to avoid, which
+# count as used sites. The placer would put a cell back on its own free sites, so it is not used
+# here. Fill must be removed first. Returns the names of the nets on the moved cells.
+proc move_cells {block cells offsets avoid} {
+    set rows {}
+    set heights {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+        lappend heights [$box dy]
+    }
+    set heights [lsort -unique $heights]
+    if {[llength $heights] != 1} { error "route_nets: rows of several heights" }
+    set height [lindex $heights 0]
+    set y0 [lindex [lsort -integer -index 0 $rows] 0 0]
+    set used [dict create]
+    set boxes $avoid
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $cells $inst] >= 0} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        for {set y [expr {$y0 + max(0, ($y1 - $y0) / $height) * $height}]} {$y < $y2} {incr y $height} {
+            if {$y + $height > $y1} { dict lappend used $y [list $x1 $x2] }
+        }
+    }
+    set names {}
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach offset $offsets {
+            set dy [expr {$offset * $height}]
+            set row_y [expr {$y + $dy}]
+            set spans {}
+            if {[dict exists $used $row_y]} { set spans [lsort -integer -index 0 [dict get $used $row_y]] }
+            foreach row $rows {
+                lassign $row ry orient row_x1 row_x2 site
+                if {$ry != $row_y} continue
+                set left $row_x1
+                foreach span [concat $spans [list [list $row_x2 $row_x2]]] {
+                    lassign $span x1 x2
+                    set x1 [expr {min($x1, $row_x2)}]
+                    if {$x1 - $left >= $width} {
+                        set want [expr {min(max($x, $left), $x1 - $width)}]
+                        set grid [expr {$row_x1 + (($want - $row_x1) / $site) * $site}]
+                        if {$grid < $left} { incr grid $site }
+                        if {$grid + $width <= $x1} {
+                            set cost [expr {abs($grid - $x) + abs($dy)}]
+                            if {$best eq "" || $cost < [lindex $best 0]} {
+                                set best [list $cost $grid $row_y $orient]
+                            }
+                        }
+                    }
+                    set left [expr {max($left, $x2)}]
+                    if {$left >= $row_x2} break
+                }
+            }
+        }
+        if {$best eq ""} { error "route_nets: no free sites for [$inst getName] near its row" }
+        lassign $best cost new_x new_y orient
+        $inst setOrient $orient
+        $inst setLocation $new_x $new_y
+        dict lappend used $new_y [list $new_x [expr {$new_x + $width}]]
+        puts "route_nets: [$inst getName] moved from $x $y to $new_x $new_y"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+proc fill_again {} {
+    set fillers {}
+    foreach flavour {L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fillers
+    check_placement
+    global_connect
+}
+
+proc clear_wires {block names} {
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "route_nets: net $name not found" }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            error "route_nets: net $name is a supply or clock net"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Routes the nets that an edit left without wires, and keeps the other wires. In a session of
+# its own, every other routed net keeps its wires as FIXED wiring, which the router does not rip
+# up and against which it checks every rule, and the new wires are copied back into the edit
+# database. Held as special wiring instead, the other nets were not checked for corner-to-corner
+# spacing, and as ROUTED wiring they were rebuilt in every routing window. The router still
+# rebuilds a net's connections to its pins, and stops with DRT-1231 where a frozen wire ends on
+# the M2 bar of an SDFH scan pin at the edge of a routing window, away from the pin's access
+# points, so such nets are routed again too.
 
 switch $::env(ECO_STEP) {
     list {
@@ -31,28 +155,91 @@ switch $::env(ECO_STEP) {
         }
         close $file
         puts "route_nets: $count nets to route"
+
+        # boxes of the changed cells, whose frozen neighbours over them are released
+        set file [open $work/cells.txt w]
+        if {[info exists ::env(ECO_CHANGED)]} {
+            dict for {name kind} [read_changed $::env(ECO_CHANGED)] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} { error "route_nets: changed cell $name not found" }
+                set box [$inst getBBox]
+                puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] $name"
+            }
+        }
+        close $file
+
+        # scan pins of SDFH flops with their M2 bars and access points, for the release of wire
+        # ends that stop the router (DRT-1231), and the width of its routing windows, which
+        # are seven global-route cells
+        set file [open $work/pins.txt w]
+        set columns [[$block getGCellGrid] getGridX]
+        puts $file "window [expr {7 * ([lindex $columns 1] - [lindex $columns 0])}]"
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![string match SDFH* [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            set height [$master getHeight]
+            set orient [$inst getOrient]
+            if {$orient ni {R0 MX}} { error "route_nets: [$inst getName] is placed $orient" }
+            foreach pin {SE SI} {
+                set iterm [$inst findITerm $pin]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set points {}
+                foreach point [$iterm getPrefAccessPoints] {
+                    lappend points [join [$point getPoint] ,]
+                }
+                set bars {}
+                foreach mpin [[$master findMTerm $pin] getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[[$box getTechLayer] getName] ne "M2"} continue
+                        if {$orient eq "R0"} {
+                            set y1 [expr {$y + [$box yMin]}]
+                            set y2 [expr {$y + [$box yMax]}]
+                        } else {
+                            set y1 [expr {$y + $height - [$box yMax]}]
+                            set y2 [expr {$y + $height - [$box yMin]}]
+                        }
+                        lappend bars [join [list [expr {$x + [$box xMin]}] $y1 [expr {$x + [$box xMax]}] $y2] ,]
+                    }
+                }
+                puts $file "[$inst getName] $pin [$net getName] $x $y [join $points {;}] [join $bars {;}]"
+            }
+        }
+        close $file
         write_def $work/base.def
         write_guides $work/guides.txt
     }
-    route {
-        # The router does not check corner-to-corner spacing against special wiring (20 nm on M2
-        # and M3 for shapes that lie wholly diagonal to each other). In this session only, the
-        # technology's minimum spacing on M2 and M3 becomes a table with 29 nm where the shapes
-        # have no parallel run, which is more than the diagonal of 20 by 20 nm, so that any
-        # such pair is a spacing violation that the router sees, also against held wiring.
-        # Shapes that run in parallel keep 18 nm.
-        set file [open $platform/lef/asap7_tech_1x_201209.lef]
-        set tech [read $file]
-        close $file
-        set rule " SPACING 0.018 ; # Min Spacing"
-        set table " SPACINGTABLE\n PARALLELRUNLENGTH 0.0 0.001\n WIDTH 0.0 0.029 0.018 ;"
-        if {([string length $tech] - [string length [string map [list $rule ""] $tech]]) / [string length $rule] != 2} {
-            error "route_nets: the technology LEF has not two M2 and M3 spacing lines to replace"
+    place {
+        # Added cells under clock wires move to the nearest free sites clear of them, since a
+        # clock net is never routed again and its wires would cover their pins.
+        read_db $::env(ECO_IN)
+        set block [ord::get_db_block]
+        set clock {}
+        foreach line [read_names $::env(ECO_CLOCK)] {
+            if {$line ne ""} { lappend clock $line }
         }
-        set file [open $work/route_tech.lef w]
-        puts -nonewline $file [string map [list $rule $table] $tech]
-        close $file
-        read_lef $work/route_tech.lef
+        set move {}
+        dict for {name kind} [read_changed $::env(ECO_CHANGED)] {
+            if {$kind ne "added"} continue
+            set box [[$block findInst $name] getBBox]
+            foreach shape $clock {
+                lassign $shape x1 y1 x2 y2
+                if {$x1 < [$box xMax] && [$box xMin] < $x2 && $y1 < [$box yMax] && [$box yMin] < $y2} {
+                    lappend move [$block findInst $name]
+                    break
+                }
+            }
+        }
+        remove_fillers
+        set names [move_cells $block $move {0 1 -1 2 -2 3 -3} $clock]
+        fill_again
+        puts "route_nets: [llength $move] added cells under clock wires moved, wires of [clear_wires $block $names] nets removed"
+        write_db $::env(ECO_OUT)
+    }
+    route {
+        set platform $::env(FLOW_PLATFORM)
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
         read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
         read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         read_lef $platform/lef/fakeregfile_128x64.lef
@@ -80,34 +267,16 @@ switch $::env(ECO_STEP) {
         drt::check_drc -output_file $work/check.rpt -marker_name route_nets
     }
     rip {
-        # Each marker between a routed net and a held or supply net is mended in the next pass:
-        # where it touches an added cell of the routed net, that cell moves a row, so that its
-        # pins lie under other tracks. Elsewhere a short or a cut-layer marker with a held signal
-        # net has that net routed too. On M2 and M3 the routing session's spacing covers the
-        # other markers, so routing the routed net again suffices; above M3 the marker's box
-        # becomes a keep-out shape on the held or supply net (ECO_PATCHES). Keep-out shapes on M2
-        # had left the router with shorts and line-end markers against them that it could not
-        # mend. The routed nets of the markers (ECO_NETS) and the nets on moved cells then lose
-        # their wires.
+        # The routed nets of each marker (ECO_NETS) are routed again in the next pass. Where a
+        # marker with a held or supply net touches an added cell of the routed net, that cell
+        # moves a row, clear of clock wires, so that its pins lie under other tracks, and the
+        # nets on it lose their wires too. Held nets are never released here, so that the nets
+        # routed again stay those of the first pass.
         read_db $::env(ECO_IN)
         set block [ord::get_db_block]
-        proc read_names {path} {
-            set file [open $path]
-            set names [split [string trim [read $file]] \n]
-            close $file
-            return $names
-        }
-        set movable [dict create]
-        foreach path $::env(ECO_MOVABLE) {
-            foreach name [read_names $path] {
-                dict set movable $name 1
-            }
-        }
+        set changed [read_changed $::env(ECO_CHANGED)]
         set names [read_names $::env(ECO_NETS)]
         set move {}
-        set released 0
-        set patched 0
-        set patches [open $::env(ECO_PATCHES) a]
         foreach line [read_names $::env(ECO_PAIRS)] {
             if {$line eq ""} continue
             lassign [split $line " "] routed held use kind layer x1 y1 x2 y2
@@ -115,115 +284,26 @@ switch $::env(ECO_STEP) {
             foreach iterm [[$block findNet $routed] getITerms] {
                 set inst [$iterm getInst]
                 set box [$inst getBBox]
-                if {[dict exists $movable [$inst getName]] && [$box xMin] <= $x2 && $x1 <= [$box xMax]
-                    && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
+                if {[dict exists $changed [$inst getName]] && [dict get $changed [$inst getName]] eq "added"
+                    && [$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
                     set found $inst
                     break
                 }
             }
-            if {$found ne ""} {
-                if {[lsearch -exact $move $found] < 0} { lappend move $found }
-            } elseif {$use eq "signal" && ($kind eq "Short" || ![string match M* $layer])} {
-                lappend names $held
-                incr released
-            } elseif {[string match M* $layer] && ![regexp {^M[23]$} $layer]} {
-                puts $patches "$held $layer $x1 $y1 $x2 $y2"
-                incr patched
+            if {$found ne "" && [lsearch -exact $move $found] < 0} {
+                lappend move $found
             }
         }
-        close $patches
         if {[llength $move]} {
-            # The placer would put a cell back on its own free sites, so each cell goes to the
-            # nearest free sites of a row above or below, on the site grid and in the row's
-            # orientation.
+            set clock {}
+            foreach line [read_names $::env(ECO_CLOCK)] {
+                if {$line ne ""} { lappend clock $line }
+            }
             remove_fillers
-            set rows {}
-            set heights {}
-            foreach row [$block getRows] {
-                set box [$row getBBox]
-                lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
-                lappend heights [$box dy]
-            }
-            set heights [lsort -unique $heights]
-            if {[llength $heights] != 1} { error "route_nets: rows of several heights" }
-            set height [lindex $heights 0]
-            set y0 [lindex [lsort -integer -index 0 $rows] 0 0]
-            set used [dict create]
-            foreach inst [$block getInsts] {
-                if {[lsearch -exact $move $inst] >= 0} continue
-                set box [$inst getBBox]
-                for {set y [expr {$y0 + max(0, ([$box yMin] - $y0) / $height) * $height}]} \
-                    {$y < [$box yMax]} {incr y $height} {
-                    if {$y + $height > [$box yMin]} { dict lappend used $y [list [$box xMin] [$box xMax]] }
-                }
-            }
-            foreach inst $move {
-                lassign [$inst getLocation] x y
-                set width [[$inst getMaster] getWidth]
-                set best {}
-                foreach dy [list $height -$height [expr {2 * $height}] [expr {-2 * $height}]] {
-                    set row_y [expr {$y + $dy}]
-                    set spans {}
-                    if {[dict exists $used $row_y]} { set spans [lsort -integer -index 0 [dict get $used $row_y]] }
-                    foreach row $rows {
-                        lassign $row ry orient row_x1 row_x2 site
-                        if {$ry != $row_y} continue
-                        set left $row_x1
-                        foreach span [concat $spans [list [list $row_x2 $row_x2]]] {
-                            lassign $span x1 x2
-                            set x1 [expr {min($x1, $row_x2)}]
-                            if {$x1 - $left >= $width} {
-                                set want [expr {min(max($x, $left), $x1 - $width)}]
-                                set grid [expr {$row_x1 + (($want - $row_x1) / $site) * $site}]
-                                if {$grid < $left} { incr grid $site }
-                                if {$grid + $width <= $x1} {
-                                    set cost [expr {abs($grid - $x) + abs($dy)}]
-                                    if {$best eq "" || $cost < [lindex $best 0]} {
-                                        set best [list $cost $grid $row_y $orient]
-                                    }
-                                }
-                            }
-                            set left [expr {max($left, $x2)}]
-                            if {$left >= $row_x2} break
-                        }
-                    }
-                }
-                if {$best eq ""} { error "route_nets: no free sites for [$inst getName] near its row" }
-                lassign $best cost new_x new_y orient
-                $inst setOrient $orient
-                $inst setLocation $new_x $new_y
-                dict lappend used $new_y [list $new_x [expr {$new_x + $width}]]
-                puts "route_nets: [$inst getName] moved from $x $y to $new_x $new_y"
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    lappend names [$net getName]
-                }
-            }
-            check_placement
-            set fillers {}
-            foreach flavour {L SL} {
-                foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-                    lappend fillers ${cell}_ASAP7_75t_$flavour
-                }
-            }
-            filler_placement $fillers
-            check_placement
-            global_connect
+            set names [concat $names [move_cells $block $move {1 -1 2 -2} $clock]]
+            fill_again
         }
-        set count 0
-        foreach name [lsort -unique $names] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { error "route_nets: net $name not found" }
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-                error "route_nets: net $name is a supply or clock net"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
-            }
-        }
-        puts "route_nets: [llength $move] added cells moved a row, $released held nets released, $patched keep-out boxes, wires of $count nets removed"
+        puts "route_nets: [llength $move] added cells moved a row, wires of [clear_wires $block $names] nets removed"
         write_db $::env(ECO_OUT)
     }
     merge {

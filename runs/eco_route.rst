@@ -288,6 +288,100 @@ six passes end with markers left, and the script stops with an error then.
 The run was stopped in pass 4, since no revision could be built from it in
 the time left.
 
+Fewer edits
+-----------
+
+The route in place is easier the fewer nets the edits leave without wires.
+Most of the 433 added cells of the earlier edits were slew buffers on nets at
+90 to 120 ps at SS. The edit sessions now first give the driver of every such
+net its SLVT twin, which keeps the footprint, the pins and every wire, and
+only the nets that the twins leave go to ``repair_design``. On the frozen
+database of the release run, in shift mode and then functional mode (commit
+after d5c0c33, build folder, eight threads)::
+
+    eco_shift: round 1, 180 nets over 88.2 ps, 177 drivers to SLVT
+    eco_shift: round 2, 15 nets over 88.2 ps, 0 drivers to SLVT
+    eco: 32 cells added, 4 resized, 0 moved in shift mode, besides 177 SLVT twins
+    eco: 43 cells added, 0 resized, 0 moved in func mode, besides 0 SLVT twins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Edits
+     - SLVT twins
+     - Cells added
+     - Nets without wires
+   * - release 1.0 (repair only, limit less 5%)
+     - 0
+     - 433
+     - 775
+   * - twins first, limit less 5% (probe)
+     - 266
+     - 97
+     - 203
+   * - twins first, limit less 2%
+     - 177
+     - 75
+     - 164
+
+Of the 75 added cells, 61 are hold buffers. The twins of 125 SDFH flops, whose
+output nets were slow, speed up their clock-to-output paths and took the hold
+slack at FF in functional mode from +5.0 to +2.1 ps before hold repair, so the
+hold repair to 5 ps adds those buffers. The guard on the limit is 2% because
+the frozen nets keep their wires, and the flow's extraction and sign-off give
+the same transition on them: 85.477 ps at ``place4957/A`` of the release 1.0
+ECO revision in the flow's session against 0.08548 ns in sign-off.
+
+Releases over changed cells
+---------------------------
+
+With held nets still as special wiring and the tightened spacing of variant D,
+the first pass released every signal net with M1 or M2 wiring or a lowest via
+over a changed cell (179 nets over 79 cells), and added cells under clock
+wires moved clear of them first (12 cells), so that no held wire covers a pin
+of a changed cell::
+
+    nets_to_route 343 (164 nets without wires, 179 nets with wires over 79 changed cells released)
+    pass 1 routed 343, router 115 markers, 69 markers on routed nets
+    pass 2 routed 32, router 70 markers, 39 markers on routed nets
+    pass 3 routed 20, router 59 markers, 45 markers on routed nets
+
+The router's violations in pass 1 were 1,538, 675, 556, 243, 154, 148, 136,
+127 and 115. Of the 44 marker boxes of pass 3, 34 were also markers of pass 2
+and 23 of pass 1, at the same place, and the router reported them itself as
+spacing markers under the tightened table that it could not clear. None of
+them is a marker of the frozen database, whose check on 2 um cells has 66
+markers over the whole die, all between frozen nets. The sequence did not
+converge and was stopped in pass 4.
+
+Fixed wiring
+------------
+
+The held nets then kept their wires as regular wiring with the status FIXED
+in the routing session. The router does not rip such wires up and checks every
+rule against them, corner spacing included. It still rebuilds their
+connections to pins, and the first such session stopped as before::
+
+    [ERROR DRT-1231] Pin header_data\[464\]$_DFF_P_/SE does not have access point
+
+A scan of the edit database found the nets that end so
+(``eco/def_wires.py``, ``scan_pin_ends``): an M2 wire of the net ends on the M2
+bar of an SDFH SE or SI pin at the edge of a routing window (a multiple of
+seven global-route cells, 3.99 um), and no V1 via of the net lies on an access
+point of that pin. Of 14,096 scan pins, two meet the rule, on ``net8049`` (the
+pin above) and ``_04068_``. Without the window edge, the rule would have met
+4,415 pins on 3,517 nets, whose wires reach the bar and no access point. With
+the two nets released as well, the same 345 nets routed without a stop::
+
+    violations 1600, 106, 55, 8, 5, 5, 0 (iteration 6)
+    merged check: 4 markers on routed nets, 66 between held nets left alone; 1 routed net to route again
+    held nets changed 0
+
+The four markers lie on one routed net, ``net3230``, between shapes of that
+net only, at a V2 via pair 36 nm apart. The held nets' DEF entries after the
+route equal those before it, character for character.
+
 Status
 ------
 

@@ -19,10 +19,11 @@ figure = "eco_cells_pct"
 value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
 
-# nets on the cells that the ECO's edits add, resize or move
+# the rule of the specification (section ECO revision) on the edits, counted before each route:
+# 345 nets for the edit sessions and 6 for the buffer step (eco_route.txt, eco_fix_route.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 829
+max = 351
 
 [[mode]]
 name = "func"
