@@ -153,12 +153,18 @@ Hand-off
 The block is delivered in two revisions. The freeze revision ``insch_ecmp``
 goes to chip integration, and the ECO revision ``insch_ecmp_eco`` goes to
 tapeout. Both have the same function, ports, pin order, outline, macros,
-clock tree and placement of every frozen cell. The ECO revision adds buffers
-and resizes cells so that it meets hold with 10 ps of uncertainty (5 ps at
-freeze) and a data transition of at most 90 ps (120 ps at freeze). In the release
-run it adds 351 cells and resizes 106 (1.27% of the frozen standard cells),
-and it routes 23,362 nets again, every signal and clock net
-(``runs/release.rst``, ``runs/eco.rst``).
+clock tree and placement of every frozen cell. The ECO revision meets hold
+with 10 ps of uncertainty (5 ps at freeze) and a data transition of at most
+90 ps (120 ps at freeze). It gives 181 drivers of slow nets their SLVT twins,
+which keep the footprint and every wire, resizes 4 cells and adds 76 (61 hold
+buffers and 15 slew buffers), 0.73% of the frozen standard cells in all. It
+routes 348 nets again: the nets of the added and resized cells, the signal
+nets whose frozen wires lay over those cells, and two nets whose frozen wire
+ended on a scan pin where the router stops. Every clock wire and every other
+signal wire is the freeze revision's. The worst setup slack is +35.7 ps and
+the worst hold slack +4.6 ps, against +35.6 ps and +5.7 ps (at 5 ps of
+uncertainty) in the freeze revision (``runs/release.rst``,
+``runs/eco_route.rst``).
 
 ``make views`` writes the views of the freeze revision and ``make eco-views``
 those of the ECO revision into ``build/flow/views``. NAME is ``insch_ecmp`` or

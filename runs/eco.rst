@@ -5,7 +5,10 @@ The ECO revision is made from the frozen routed database (``final.odb`` of
 the closure run, flow of commit 2abbcc0, rebuilt unchanged) by the scripts in
 ``eco/`` of commit 237866b, at the margins of ``eco/insch_ecmp_eco.sdc``: hold uncertainty
 10 ps, data transition at most 90 ps. It is judged by
-``signoff/insch_ecmp_eco.toml``. Eight threads throughout.
+``signoff/insch_ecmp_eco.toml``. Eight threads throughout. This is the ECO of
+release 1.0, which routes every signal and clock net again. Release 1.1
+replaced it with the route in place (``runs/eco_route.rst``), and this chain
+stays behind ``make eco ECO_IN_PLACE=0``.
 
 .. image:: eco.png
    :width: 600

@@ -180,3 +180,43 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC; eco.def byte-identical to the release
      - 5,529.3
      - ECO revision
+   * - ECO edits with SLVT twins first, route with held nets as special wiring and releases over changed cells
+     - e261237 before its last change (build folder)
+     - route in place, stopped in pass 4
+     - +19.7 (edits)
+     - 0
+     - +5.0 (edits)
+     - not recorded
+     - 69, 39, 45 markers on routed nets
+     - not recorded
+     - Routing changed nets on the routed database
+   * - the same nets with held nets as FIXED wiring, scan-pin wire ends released
+     - e261237 before its last change (build folder, by hand)
+     - route in place, one session
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 router markers, 4 markers on one routed net only
+     - not recorded
+     - Routing changed nets on the routed database
+   * - ECO with the route in place through make, ECO sign-off
+     - e261237 (build folder)
+     - ECO to GDS, ECO sign-off
+     - +35.7 (sign-off)
+     - 0
+     - +4.55 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC; 348 nets routed again
+     - 5,506.1
+     - Routing changed nets on the routed database
+   * - release 1.1, make signoff from a clean clone
+     - e261237
+     - both revisions to GDS and views, both sign-offs, own checks
+     - +35.6 (freeze), +35.7 (ECO), sign-off
+     - 0
+     - +5.7 (freeze), +4.55 (ECO), sign-off
+     - 0
+     - 0 router markers, 0 DRC, both SIGNOFF PASS; 348 nets routed again
+     - 5,500.0 (freeze), 5,506.1 (ECO)
+     - Release runs

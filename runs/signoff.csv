@@ -17,16 +17,16 @@ insch_ecmp,wire_length_um,288024
 insch_ecmp_eco,bench_cycles,9608
 insch_ecmp_eco,bench_latency_cycles,16
 insch_ecmp_eco,bench_lookup_rate_gps,1.2005
-insch_ecmp_eco,cell_area_um2,5529.32
+insch_ecmp_eco,cell_area_um2,5506.08
 insch_ecmp_eco,core_area_um2,14927.6
 insch_ecmp_eco,die_area_um2,16070.7
-insch_ecmp_eco,eco_cells_pct,1.27476
+insch_ecmp_eco,eco_cells_pct,0.725244
 insch_ecmp_eco,excepted_endpoints,0
 insch_ecmp_eco,exceptions,2
-insch_ecmp_eco,hold_slack_ns,0.000464
+insch_ecmp_eco,hold_slack_ns,0.00455
 insch_ecmp_eco,period_ns,0.833
-insch_ecmp_eco,power_mw,133.248
-insch_ecmp_eco,setup_slack_ns,0.036346
+insch_ecmp_eco,power_mw,133.216
+insch_ecmp_eco,setup_slack_ns,0.035662
 insch_ecmp_eco,synth_cells,35850
 insch_ecmp_eco,timed_endpoints,30800
-insch_ecmp_eco,wire_length_um,288124
+insch_ecmp_eco,wire_length_um,288201

@@ -19,28 +19,28 @@ north edge, with fill in green.
 
 ## Release
 
-Release 1.0 is commit bdab656. Later commits add run records and put an
-in-place ECO route behind `ECO_IN_PLACE=1`; the default ECO chain of commit
-b4ec78b rebuilt the ECO revision byte for byte (`runs/eco.rst`, section
-Rebuild of the default chain). `make signoff` from a clean clone of bdab656
-(`runs/release.rst`) gave `SIGNOFF PASS insch_ecmp: 27 passed` and `SIGNOFF OPEN insch_ecmp_eco: 27 passed; open: goals`, and every own check, the
-four-state check and the floorplan check of both databases passed. The freeze
-revision `insch_ecmp`, for chip integration, is signed off. The ECO revision
-`insch_ecmp_eco`, for tapeout, is not signed off. It passes every check but
-one of its own goals, because it routes every signal and clock net again
-where only the nets of changed cells should be, and that item stands in
-`signoff/pending`. The block was
-planned at about 50,000 cells before synthesis. Built at the largest accepted
+Release 1.1 is commit e261237. `make signoff` from a clean clone of that
+commit (`runs/release.rst`, section Release 1.1 run) gave `SIGNOFF PASS
+insch_ecmp` and `SIGNOFF PASS insch_ecmp_eco`, and every own check, the
+four-state check and the floorplan check of both databases passed
+(`MAKE SIGNOFF PASS`). `signoff run --release` then passed on both levels. Both
+revisions are signed off: the freeze revision `insch_ecmp` for chip
+integration and the ECO revision `insch_ecmp_eco` for tapeout. Later commits
+change only run records and documents. The ECO revision keeps every clock
+wire and every frozen wire that no edit needs, and routes 348 nets again by
+the rule of the specification (section ECO revision). Release 1.0 (commit
+bdab656) had routed every signal and clock net again. The block was planned
+at about 50,000 cells before synthesis. Built at the largest accepted
 `LABEL_DEPTH` of 16 it has 26,548 cells after synthesis and 35,850 placed
 cells with scan, tree, repair and taps, and nothing was added to reach a size.
 
 ## Targets and results
 
-Every figure below comes from the release run, commit bdab656, unless another
-run is named. Figures that rest on the macro's typical-only view (slack
-through macro pins, power, IR drop) are estimates, as the specification
-explains in section Sizes and margins. Slacks are the worst over both modes
-at SS and FF.
+Every figure below comes from the release 1.1 run, commit e261237, unless
+another run is named. Figures that rest on the macro's typical-only view
+(slack through macro pins, power, IR drop) are estimates, as the
+specification explains in section Sizes and margins. Slacks are the worst over
+both modes at SS, TT and FF.
 
 | Target | Specification | Freeze revision | ECO revision |
 |---|---|---|---|
@@ -49,23 +49,28 @@ at SS and FF.
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | pass; 30 of 30 and 19 of 20; 100% lines and branches | same |
 | Outline | 2:1, 48% at the start, at most 16,071 um2 | 179.28 x 89.64 um (16,071 um2), 47.9% at floorplan | same |
 | Setup, func, SS, placed | within 5% of the period (-42 ps) | +66.6 ps, TNS 0 (trial placement, ca0bff7) | |
-| Setup, routed | 0 or more | +35.6 ps (estimate) | +36.3 ps (estimate) |
-| Hold, routed | 0 or more at 5 ps (freeze) and 10 ps (ECO) of uncertainty | +5.7 ps (estimate) | +0.46 ps (estimate) |
+| Setup, routed | 0 or more | +35.6 ps (estimate) | +35.7 ps (estimate) |
+| Hold, routed | 0 or more at 5 ps (freeze) and 10 ps (ECO) of uncertainty | +5.7 ps (estimate) | +4.6 ps (estimate) |
 | Data transition | 120 ps (freeze), 90 ps (ECO) | within the limit | within the limit |
 | Clock slew | 60 ps at every tree pin, corner and mode | pass (own check) | pass (own check) |
 | Static IR drop | 3% with 3 mW per macro | 0.99% (estimate) | 0.99% (estimate) |
 | Power | no target | 133.2 mW (estimate) | 133.2 mW (estimate) |
-| Hold buffers | at most 8% of cell area | 5.90% | 5.89% |
-| SLVT share | at most 35% of cells | 4.28% | 4.47% |
-| ECO gap | within 3% of cells | 142 of 1,075 | 0 of 1,086 |
-| Cells added or resized | at most 3% (ECO) | | 1.27% |
-| Nets routed again | at most 829 (ECO) | | 23,362 (open) |
+| Hold buffers | at most 8% of cell area | 5.90% | 5.98% |
+| SLVT share | at most 35% of cells | 4.28% | 4.77% |
+| ECO gap | within 3% of cells | 142 of 1,075 | 0 of 1,077 |
+| Cells added or resized | at most 3% (ECO) | | 0.73% (76 added, 184 resized, SLVT twins included) |
+| Nets routed again | the rule's count, 351 (ECO) | | 348, no clock net |
 | Frozen | function, clock tree, macros, pins, placement | | equivalence and all seven items pass |
 | Scan | 16 chains of at most 500 flops, each shifts | 16 chains of 441 flops pass | pass |
-| DRC, LVS, routing | no marker | pass | pass |
+| Routing, LVS | no marker | pass | pass |
+| DRC | no marker | pass on 36 of 162 windows a run, and on two further draws | pass on 36 of 162 windows a run, and on two further draws |
 
-The macro clock lead (DR9, at least 40 ps at FF) was 47.6 ps or more at the
-tree step of the first full pass, and the tree has not changed since.
+Sign-off's DRC check runs the deck on 36 of the die's 162 windows of 10 um in
+each run, and its rtl check rests 8 of 23,164 compare points on random cycles
+instead of a proof. Further draws of the DRC windows (`--seed`) are recorded
+in `runs/release.rst`. The macro clock lead (DR9, at least 40 ps at FF) was
+47.6 ps or more at the tree step of the first full pass, and the tree has not
+changed since.
 
 ## Status
 
@@ -73,29 +78,18 @@ Closed: the specification and interface documents, the reference model, the
 two Murphi models of the bucket loop, the proof of the no-reorder rule, the
 full RTL (frozen at commit 0070445, unchanged since), the self-checking
 testbench with mutants and coverage in CI, the constraints of both modes, the
-flow from synthesis to GDS with its closure stage, the ECO scripts in `eco/`,
-and the hand-off views of both revisions, listed in `doc/integration.rst`,
-section Hand-off.
+flow from synthesis to GDS with its closure stage, the ECO scripts in `eco/`
+with the route in place, and the hand-off views of both revisions, listed in
+`doc/integration.rst`, section Hand-off.
 
 Open:
 
-- The ECO routes every signal and clock net again (`eco/eco_route.tcl`), so
-  the frozen wiring is not kept and `nets_rerouted` misses its goal. The
-  cause of the DRT-1231 stops of incremental routes was found (frozen wires
-  that end on the M2 bar of an SDFH scan pin at a routing-window edge), and a
-  route of only the changed nets with every other wire held as special wiring
-  (`eco/route_nets.sh`) avoids it and keeps every clock wire. The router does
-  not check corner-to-corner spacing against special wiring, so that route
-  failed sign-off on corner spacing on M2 and M3. Marker passes on the merged
-  database (blocked added cells moved a row, M2 and M3 spacing tightened in
-  the routing session; make run of commit 0983930) brought the markers on
-  routed nets from 212 to 102 in
-  three passes but not to none, so the in-place chain stays behind
-  `make eco ECO_IN_PLACE=1` and is not the ECO revision (`runs/eco_route.rst`).
-  The buffer step still needs one retry after DRT-1231.
-- The ECO revision meets hold with +0.46 ps to spare.
 - Mutant 104 survives. It changes behaviour only for an AXI-illegal master.
 - The closure stage of the frozen flow keeps its route of the whole block.
+- The ECO route's design rule check of the merged database leaves markers
+  between shapes of one routed net to sign-off. Four such markers remain on
+  `net3230`, at a pair of V2 vias, and sign-off's routing check finds no
+  violation there. Its DRC check covers 36 of the 162 windows in each run.
 
 ## Tools
 
@@ -116,8 +110,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
-| `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off (with `--record`) and the own checks of each, outside CI (172 minutes from a clean clone) |
-| `make eco` | the ECO revision from the frozen routed database: edits, route, SLVT step, buffers with an incremental route, GDS (`ECO_IN_PLACE=1`: the in-place route, which does not yet finish without markers) |
+| `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off (with `--record`) and the own checks of each, outside CI (130 minutes from a clean clone); its last line is MAKE SIGNOFF PASS only when both levels pass and every own check passes, and otherwise names what is open or failed |
+| `make signoff-run` | the same sign-off and checks on the databases as built |
+| `make eco` | the ECO revision from the frozen routed database: SLVT twins and repair in both modes, the route in place of the nets that the rule names, SLVT step, buffer step with its own route in place, GDS (`ECO_IN_PLACE=0`: the route of every net, as in release 1.0) |
 | `make eco-views` | hand-off views of the ECO revision |
 | `make views` | hand-off views of the freeze revision: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode |
 | `make pin-order` | the pin order table of the integration notes (`doc/pin_order.rst`) from the routed DEF |
