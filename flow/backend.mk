@@ -21,7 +21,7 @@ final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(F
 
 # The thread count leaves the results alone, so it is kept out of the signatures.
 BACKEND_SETTINGS = $(filter-out FLOW_THREADS=%,$(FLOW_ENV))
-$(eval $(call flow_signature,cts,flow/cts.tcl flow/libraries.tcl $(SDC_FUNC),$(BACKEND_SETTINGS)))
+$(eval $(call flow_signature,cts,flow/cts.tcl flow/chain_order.tcl flow/libraries.tcl $(SDC_FUNC),$(BACKEND_SETTINGS)))
 $(eval $(call flow_signature,shift,flow/shift.tcl flow/shift_case.tcl flow/libraries.tcl $(SDC_SHIFT),$(BACKEND_SETTINGS)))
 $(eval $(call flow_signature,route,flow/route.tcl flow/libraries.tcl $(SDC_FUNC),$(BACKEND_SETTINGS)))
 $(eval $(call flow_signature,closure,flow/closure.tcl flow/closure_route.tcl flow/shift_case.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHIFT),$(BACKEND_SETTINGS)))

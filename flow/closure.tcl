@@ -52,9 +52,9 @@ foreach inst [$block getInsts] {
 # read 121.9 ps and +5.1 ps, and nothing was repaired.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
-# Hold is repaired to 8 ps over the uncertainty: the detailed route after the edits moves slack
+# Hold is repaired to 6 ps over the uncertainty: the detailed route after the edits moves slack
 # by a few ps against the SPEF that they start from.
-repair_timing -hold -setup_margin 5 -hold_margin 8 -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 6 -verbose
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

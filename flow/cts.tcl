@@ -17,18 +17,23 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 # sinks kept off the tree
-# The tree builder puts macros and the clock gate on trees of their own, which clock them well
-# ahead of their registers, and it cannot balance the gated branch behind a generated clock. Their
-# clock pins are taken off clk here and hung on the register tree once it is built.
+# The tree builder puts macros and clock gates on trees of their own, which clock them well ahead
+# of their registers, and it cannot balance the gated branch behind a generated clock. Every gate's
+# clock pin is taken off clk here and hung on the register tree once it is built. Each macro clock
+# pin must be driven by its port's gate.
 set macros {}
+set port_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $clock_net} {
-            error "cts: [$inst getName]/$pin is not on clk"
+        set gate ""
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
         }
-        $iterm disconnect
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        dict set port_gates [$gate getName] [list $inst $pin]
     }
     lappend macros $inst
 }
@@ -40,9 +45,9 @@ foreach inst [$block getInsts] {
         error "cts: [$inst getName]/CLK is not on clk"
     }
     $iterm disconnect
-    lappend gates $inst
+    if {![dict exists $port_gates [$inst getName]]} { lappend gates $inst }
 }
-puts "cts: [llength $macros] macros and [llength $gates] clock gates taken off clk"
+puts "cts: [llength $macros] macros, [dict size $port_gates] macro port gates and [llength $gates] other clock gates taken off clk"
 
 # register tree
 clock_tree_synthesis \
@@ -51,6 +56,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+source flow/chain_order.tcl
 
 # port buffer
 # The tree builder puts its root in the middle of the registers, so the port's driver would see
@@ -166,16 +173,19 @@ foreach gate $gates {
 }
 
 # macro clocks
-# Every macro gets a BUFx24 at its clock pins, since the two pins take 50 fF. The two macros of a
-# pin channel share a buffer in the channel, and the channels west and east of the clock pin share
-# a trunk buffer beside it. Long clock wires on this row break the slew limit, so each net stays
-# within one channel or one half of the row. The trunks hang on the tree early enough that the
-# macros are clocked about 90 ps ahead of their registers at ss, which gives the macro's hold and
-# the read path their margin.
+# Each macro clock pin takes 25 fF, which the port's ICGx1 cannot drive within the slew limit, so
+# a BUFx12f after the gate drives the pin, and both stand beside the pin. The gates of the two
+# macros of a pin channel share a buffer in the channel, and the channels west and east of the
+# clock pin share a trunk buffer beside it. Long clock wires on this row break the slew limit, so
+# each net stays within one channel or one half of the row. The trunks hang on the tree early
+# enough that the macro pins are clocked about 90 ps ahead of their registers at ss, which gives
+# the macro's hold and the read path their margin. The lead is measured to the drivers' outputs,
+# so the gates' delay moves the trunks earlier.
 set macro_lead 90.0
-set macro_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set channel_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set channel_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set clock_x [expr {double([$pin_box xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 
@@ -220,12 +230,33 @@ foreach channel $channels {
     incr channel_index
     foreach item $channel {
         lassign $item inst edge
-        lassign [[$inst findITerm rclk] getAvgXY] ok pin_x pin_y
-        set x [expr {[$inst getOrient] eq "MY" ? $edge + 2.2 : $edge - 2.2 - double([$macro_master getWidth]) / $dbu}]
-        set buffer [clock_buffer $macro_master macro_clkbuf_$index $x [expr {double($pin_y) / $dbu}]]
-        foreach pin {rclk wclk} { [$inst findITerm $pin] connect [[$buffer findITerm Y] getNet] }
-        [$buffer findITerm A] connect [[$channel_buffer findITerm Y] getNet]
-        incr index
+        set driver_width [expr {double([$driver_master getWidth]) / $dbu}]
+        dict for {gate_name port} $port_gates {
+            lassign $port gate_inst pin
+            if {[$gate_inst getName] ne [$inst getName]} continue
+            set gate [$block findInst $gate_name]
+            $gate swapMaster $gate_master
+            set gate_width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+            lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
+            set y [expr {double($pin_y) / $dbu}]
+            if {[$inst getOrient] eq "MY"} {
+                set x [expr {$edge + 2.2}]
+                set gate_x [expr {$x + $driver_width}]
+            } else {
+                set x [expr {$edge - 2.2 - $driver_width}]
+                set gate_x [expr {$x - $gate_width}]
+            }
+            set buffer [clock_buffer $driver_master macro_clkbuf_$index $x $y]
+            set gate_net [[$gate findITerm GCLK] getNet]
+            $gate_net setSigType CLOCK
+            [$inst findITerm $pin] disconnect
+            [$inst findITerm $pin] connect [[$buffer findITerm Y] getNet]
+            [$buffer findITerm A] connect $gate_net
+            [$gate findITerm CLK] connect [[$channel_buffer findITerm Y] getNet]
+            $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($y * $dbu)}]
+            $gate setPlacementStatus PLACED
+            incr index
+        }
     }
     dict lappend sides [expr {$channel_x < $clock_x ? "west" : "east"}] $channel_buffer
 }
@@ -365,16 +396,17 @@ report_clock_skew -digits 1 > $reports/cts_skew.txt
 if {[info exists ::env(CTS_STOP)]} { write_db $build/6_1_tree.odb; exit }
 
 # repair towards the later limits
-# Data nets are repaired to 90 ps of the 120 ps limit, and hold to a margin of 12 ps over the
-# 5 ps uncertainty, so that the later tightening to 90 ps and 10 ps finds little to do. scan_en
-# is freed for the electrical repair only, since repair leaves nets under case analysis alone.
+# Data nets are repaired to 90 ps of the 120 ps limit, so that the later tightening to 90 ps finds
+# little to do. Hold is repaired to 10 ps over the 5 ps uncertainty, which covers the routed shift
+# of the repaired endpoint classes (specification, section Hold margins). scan_en is freed for the
+# electrical repair only, since repair leaves nets under case analysis alone.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -setup_margin 5 -hold_margin 12 -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -29,13 +29,13 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # outline
 # the die is exactly twice as wide as it is high. the core keeps a margin of eight rows (2.16 um)
-# on every side, which puts its south edge on the M4 track grid of the macro pins. its height
-# is solved from (2h - 2m)(h - 2m) = core area.
+# on every side, which puts its south edge on the M4 track grid of the macro pins. the height was
+# solved from (2h - 2m)(h - 2m) = core area at the first RTL freeze, and the outline is held at
+# those rows since, so later netlists keep the frozen outline.
 set row_height 0.270
 set site_width 0.054
 set margin [expr {8 * $row_height}]
-set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_target)) / 4}]
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
+set rows $::env(CORE_ROWS)
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]

@@ -40,14 +40,14 @@ report_checks -path_delay max -group_path_count 10 -corner ss -digits 1 \
 # estimates had read under 90, so the electrical repair runs again on the global route, with
 # scan_en freed as in the tree step. Routed wires also cost the long paths from control registers
 # into the core about 20 ps against their placement estimate, so setup is repaired once more.
-# Hold is repaired last, to 8 ps over the uncertainty: the tree step's two-corner margin of 12 ps
-# had come down to -2.2 ps in one-corner timing at FF on the routed database.
+# Hold is repaired last, to 6 ps over the uncertainty, which catches the endpoints that global
+# route reads more than 4 ps below the tree step's margin.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -setup_margin 5 -hold_margin 8 -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 6 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -31,11 +31,11 @@ proc hold_summary {file} {
 }
 hold_summary $reports/shift_hold_before.txt
 
-# Hold is repaired to 12 ps over the 5 ps uncertainty, as in func mode, so that routing leaves
-# some margin. Setup has 10 ns here; func setup is repaired again at global route.
+# Hold is repaired to 10 ps over the 5 ps uncertainty, as in func mode. Setup has 10 ns here; func
+# setup is repaired again at global route.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

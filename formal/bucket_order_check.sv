@@ -63,6 +63,7 @@ bucket_stage #(
     .SWEEP_WORDS (SWEEP_WORDS)
 ) u_stage (
     .clk            (clk),
+    .test_enable    (1'b0),
     .core_reset     (core_reset),
     .path_valid     (path_valid),
     .path_reason    (path_reason),

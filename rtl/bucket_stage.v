@@ -2,6 +2,7 @@ module bucket_stage #(
     parameter SWEEP_WORDS = 128
 ) (
     input             clk,
+    input             test_enable,
     input             core_reset,
     input             path_valid,
     input      [2:0]  path_reason,
@@ -310,6 +311,7 @@ assign access_rdata = ram_write_data[64 * access_macro +: 64];
 // bucket macros, index bits [1:0]
 sram_128x64 bucket_ram0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (ram_read_enable[0]),
     .read_address  (ram_read_address[6:0]),
     .read_data     (ram_read_data[63:0]),
@@ -321,6 +323,7 @@ sram_128x64 bucket_ram0 (
 
 sram_128x64 bucket_ram1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (ram_read_enable[1]),
     .read_address  (ram_read_address[13:7]),
     .read_data     (ram_read_data[127:64]),
@@ -332,6 +335,7 @@ sram_128x64 bucket_ram1 (
 
 sram_128x64 bucket_ram2 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (ram_read_enable[2]),
     .read_address  (ram_read_address[20:14]),
     .read_data     (ram_read_data[191:128]),
@@ -343,6 +347,7 @@ sram_128x64 bucket_ram2 (
 
 sram_128x64 bucket_ram3 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (ram_read_enable[3]),
     .read_address  (ram_read_address[27:21]),
     .read_data     (ram_read_data[255:192]),

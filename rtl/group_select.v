@@ -1,5 +1,6 @@
 module group_select (
     input             clk,
+    input             test_enable,
     input             core_reset,
     input             group_request,
     input      [6:0]  group_index,
@@ -89,6 +90,7 @@ wire [63:0] read_data;
 
 sram_128x64 group_ram (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),

@@ -236,6 +236,7 @@ wire [2:0]  label_reason;
 
 label_lookup u_label_lookup (
     .clk           (clk),
+    .test_enable   (scan_en),
     .core_reset    (core_reset),
     .header_valid  (header_valid),
     .top_label     ({header_data[7:0], header_data[15:8], header_data[23:20]}),
@@ -262,6 +263,7 @@ wire [2:0]  select_reason;
 
 group_select u_group_select (
     .clk           (clk),
+    .test_enable   (scan_en),
     .core_reset    (core_reset),
     .group_request (group_request),
     .group_index   (group_index),
@@ -290,6 +292,7 @@ wire [3:0]  region_size;
 
 path_lookup u_path_lookup (
     .clk           (clk),
+    .test_enable   (scan_en),
     .core_reset    (core_reset),
     .path_request  (path_request),
     .path_index    (path_index),
@@ -318,6 +321,7 @@ bucket_stage #(
     .SWEEP_WORDS (SWEEP_WORDS)
 ) u_bucket_stage (
     .clk            (clk),
+    .test_enable    (scan_en),
     .core_reset     (core_reset),
     .path_valid     (path_valid),
     .path_reason    (path_reason),

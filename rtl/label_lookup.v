@@ -1,5 +1,6 @@
 module label_lookup (
     input             clk,
+    input             test_enable,
     input             core_reset,
     input             header_valid,
     input      [19:0] top_label,
@@ -111,6 +112,7 @@ wire [63:0] read_data3;
 
 sram_128x64 label_ram0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[0]),
     .read_address  (read_address0),
     .read_data     (read_data0),
@@ -122,6 +124,7 @@ sram_128x64 label_ram0 (
 
 sram_128x64 label_ram1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[1]),
     .read_address  (read_address1),
     .read_data     (read_data1),
@@ -133,6 +136,7 @@ sram_128x64 label_ram1 (
 
 sram_128x64 label_ram2 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[2]),
     .read_address  (read_address2),
     .read_data     (read_data2),
@@ -144,6 +148,7 @@ sram_128x64 label_ram2 (
 
 sram_128x64 label_ram3 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[3]),
     .read_address  (read_address3),
     .read_data     (read_data3),

@@ -1,5 +1,6 @@
 module path_lookup (
     input             clk,
+    input             test_enable,
     input             core_reset,
     input             path_request,
     input      [7:0]  path_index,
@@ -90,6 +91,7 @@ wire [63:0] read_data1;
 
 sram_128x64 path_ram0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[0]),
     .read_address  (read_address0),
     .read_data     (read_data0),
@@ -101,6 +103,7 @@ sram_128x64 path_ram0 (
 
 sram_128x64 path_ram1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[1]),
     .read_address  (read_address1),
     .read_data     (read_data1),

@@ -1,5 +1,6 @@
 module sram_128x64 (
     input         clk,
+    input         test_enable,
     input         read_enable,
     input  [6:0]  read_address,
     output [63:0] read_data,
@@ -9,12 +10,33 @@ module sram_128x64 (
     input  [63:0] write_mask
 );
 
+// port clocks
+// Each port is clocked only in cycles that use it. The enables come straight from registers, and
+// the gate's latch holds each one over the high phase, so a port sees exactly the edges in which
+// its enable is high, and every edge while test_enable is high.
+wire read_clk;
+wire write_clk;
+
+clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+);
+
+clock_gate write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+);
+
 fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

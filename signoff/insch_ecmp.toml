@@ -7,6 +7,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# power on the sign-off workload (functional mode, TT) with gated macro clocks: the enable duties
+# and the parts before the gating are in runs/power.rst
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/insch_ecmp_func.sdc"]

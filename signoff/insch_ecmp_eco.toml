@@ -25,6 +25,12 @@ max = 3.0
 figure = "nets_rerouted"
 max = 351
 
+# power on the sign-off workload (functional mode, TT) with gated macro clocks: the enable duties
+# and the parts before the gating are in runs/power.rst
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/insch_ecmp_func.sdc", "eco/insch_ecmp_eco.sdc"]
