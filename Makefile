@@ -67,6 +67,10 @@ formal:
 signoff: final views eco eco-views
 	@$(MAKE) --no-print-directory signoff-run
 
+# hold buffer goals (specification, section Hold margins)
+HOLD_GOAL_FREEZE = 1700
+HOLD_GOAL_ECO_PCT = 5.98
+
 # the same on the databases as built
 .PHONY: signoff-run
 signoff-run:
@@ -82,8 +86,10 @@ signoff-run:
 	        *) failed="$$failed $$level ($${verdict:-no verdict})";; \
 	    esac; \
 	done; \
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/eco.odb || failed="$$failed own-checks-eco"; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_HOLD_GOAL_COUNT=$(HOLD_GOAL_FREEZE) \
+	    || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/eco.odb CHECK_HOLD_GOAL_PCT=$(HOLD_GOAL_ECO_PCT) \
+	    || failed="$$failed own-checks-eco"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	for db in final eco; do \
 	    CHECK_DB=$(FLOW_BUILD)/$$db.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan-$$db"; \

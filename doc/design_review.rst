@@ -5,9 +5,11 @@ The design was checked before implementation by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case and is fixed in the
-specification. Rows R1 to R4 come from a second check of the same kind. The
-last column names the bench run (by its ``+test`` plusarg), model, proof task
-or run record that covers the fix.
+specification. Rows R1 to R4 come from a second check of the same kind, and
+rows P1 to P5 from a check of the plan for release 1.2 (gated macro clocks,
+register gating, hold margin and leakage). The last column names the bench
+run (by its ``+test`` plusarg), model, proof task or run record that covers
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,49 @@ or run record that covers the fix.
        with SLVERR.
        The minimum length of ``rst_n`` covers this delay.
      - ``+test=reset_core``
+   * - P1
+     - Gating each macro clock pin with the wrapper's ICGx1 puts about 268 ps
+       of transition at SS on the 25 fF pin, against 60 ps, and adds about
+       45 ps in front of a branch that must lead the registers by 40 ps at
+       FF. The tree step also stopped on a macro clock pin that was not on
+       ``clk``.
+     - serious
+     - Each of the 22 pins gets its gate followed by a BUFx12f, hung on the
+       macro trunks by the tree step, with the trunks moved earlier by the
+       gate's delay and the macro branch in SLVT.
+     - tree step's lead and clock slew at SS before routing
+       (``runs/power.rst``, section Release 1.2 tree step), ``make signoff``
+   * - P2
+     - Every lookup enables one label bank, the group macro, one path macro
+       and one bucket macro, and only bucket macros are written in traffic,
+       so about 3.3 of 22 clock pins are enabled per cycle and a goal of
+       100 mW would pass with no saving at all.
+     - moderate
+     - The goal is 80 mW, and the duty of each enable is measured first.
+     - ``power_mw`` goal of both sign-off configurations, ``runs/power.rst``
+   * - P3
+     - The worst setup path ends at a sweep counter whose enable is high in
+       about 15 of 16 cycles, the configuration and AXI staging registers
+       are on ``ctl_clk`` behind the divider's gate, and gated branches raise
+       skew and hold buffers.
+     - moderate
+     - Register gating is left out of release 1.2.
+     - duty table of ``runs/power.rst``
+   * - P4
+     - The no-reorder proof reads the macro wrapper, which would then hold a
+       gate cell with no formal model.
+     - moderate
+     - The proof reads a model of the gate in its own file. The
+       specification states that the proof covers the enables and the
+       testbench covers the gate.
+     - ``make formal`` with its fault tasks
+   * - P5
+     - A goal of 4% hold buffers was set before any record of their cause.
+       A lower freeze margin moves repair into the ECO and its 3% budget,
+       and the nets routed again change with the base.
+     - moderate
+     - The freeze margin and the freeze revision's hold-buffer goal are
+       derived in the specification from the record before the run that
+       tests them. The tapeout revision may not exceed the 5.98% of
+       release 1.1, and the count of nets routed again is taken afresh.
+     - tree step's hold-buffer count, ``make signoff`` of both revisions

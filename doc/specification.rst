@@ -583,7 +583,7 @@ Clock tree
 ~~~~~~~~~~
 
 A single tree from ``clk`` drives every register, the ``ctl_clk`` gate and
-the macro clock pins. It is built on M5 estimates, and its slew is held to
+the macro clock gates. It is built on M5 estimates, and its slew is held to
 60 ps at every corner. The macro clock pins hang on the tree at least 40 ps
 ahead of the registers that drive the macro inputs at the FF corner (about
 75 ps at SS). The macro's hold time of 55 ps (with derate), less 32 ps of
@@ -591,6 +591,28 @@ scan-flop clock-to-output at FF and plus 10 ps of hold uncertainty after the
 ECO, needs a lead of 33 ps, so 40 ps leaves 7 ps after the ECO and 12 ps at
 freeze. About 1,600 macro inputs therefore need no delay cells, and the macro
 read paths gain the same time.
+
+Each macro port is clocked only in the cycles that use it. ``sram_128x64``
+puts an ICG cell in front of ``rclk`` and one in front of ``wclk``, enabled by
+the port's own enable and by ``scan_en`` as test enable, so both ports see
+every edge in shift mode. Every port enable is a register output
+(``read_enable`` and ``write_enable`` in the table units, ``issue_valid`` and
+``write_enable`` in each bucket lane), launched at edge t for the access at
+edge t+1. The gate's latch is open while the clock is low, so the enable must
+reach the gate before edge t+1 arrives there. That edge reaches the gate about
+110 ps (SS) before the registers' mean, which leaves about 650 ps for a path
+that is one wire, and sign-off times it as the gate's setup and hold in
+functional mode. The macro model ignores an edge whose enable is low and a
+missing edge alike, so the gating keeps the function.
+
+The ICGx1 cannot drive the 25 fF clock pin within the slew limit, so the tree
+step puts a BUFx12f after each of the 22 gates, with gate and driver beside
+the pin. The gates of the two macros of a pin channel share a BUFx12 at the
+foot of the channel, and the channels west and east of the clock pin share a
+BUFx16f trunk beside it, which hangs on the port's net. The gates, drivers,
+channel buffers and trunks are SLVT, because with the gate's delay in the
+branch the LVT cells left the bucket macros 38 ps of lead at FF on placement
+estimates. The lead is measured to the drivers' outputs.
 
 Sizes and margins
 -----------------
@@ -841,7 +863,12 @@ Bounded proof
 
 The no-reorder rule and the data of the bucket loop are proved on the RTL of
 ``bucket_stage``, with ``sram_128x64`` and the macro model, by SymbiYosys in
-``formal/`` (``make formal``). The checker follows one word of macro 0 in a
+``formal/`` (``make formal``). The proof reads its own model of the clock gate
+(``formal/ICGx1_ASAP7_75t_L.v``), which passes the clock unchanged, because
+the macro model ignores an edge whose enable is low just as it ignores a
+missing edge. The proof therefore covers the port enables at the macro pins,
+and the testbench covers the gate itself, whose simulation model is the
+kit's. The checker follows one word of macro 0 in a
 shadow copy. ``SWEEP_WORDS`` is 2 and ``SWEEP_INTERVAL`` is free within 6 to 8
 and may change in any cycle, so a walk takes at least 12 cycles.
 ``core_reset`` and ``sweep_enable`` are free in every cycle, which allows

@@ -80,7 +80,9 @@ proc legalize_edits {block before} {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -setup_margin 5 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 legalize_edits $block $before
 
 # resized cells that legalization moved
@@ -105,7 +107,9 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "eco: round $round, $count resized cells restored to their frozen master and place"
     if {$count == 0} break
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
+    unset_dont_use HB4xp67_ASAP7_75t_L
     repair_timing -hold -setup_margin 5 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set_dont_use HB4xp67_ASAP7_75t_L
     legalize_edits $block $before
 }
 if {$count != 0} { error "eco: resized cells still moved after four rounds" }

@@ -28,7 +28,9 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10
 
 # The routed wires of the released nets took up to 8 ps of the edits' hold margin on a few
 # flop-to-flop paths, so hold is repaired again on the routed parasitics.
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -setup_margin 5 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 
 set held {}
 foreach inst [$block getInsts] {

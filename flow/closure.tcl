@@ -54,7 +54,9 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 # Hold is repaired to 6 ps over the uncertainty: the detailed route after the edits moves slack
 # by a few ps against the SPEF that they start from.
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -setup_margin 5 -hold_margin 6 -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -406,7 +406,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# Hold repair alone may use the HB4xp67 delay cell, which the platform bars with the other xp
+# cells. It gives 28 ps at FF in 1.4 times the area of a BUFx2, which gives 11 ps, and the header
+# inputs need 25 to 40 ps each.
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -setup_margin 5 -hold_margin 10 -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -47,7 +47,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -setup_margin 5 -hold_margin 6 -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -35,7 +35,9 @@ hold_summary $reports/shift_hold_before.txt
 # setup is repaired again at global route.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+unset_dont_use HB4xp67_ASAP7_75t_L
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use HB4xp67_ASAP7_75t_L
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
-# env: CHECK_DB, and CHECK_HOLD_PATTERN for hold buffers named otherwise
+# env: CHECK_DB, CHECK_HOLD_PATTERN for hold buffers named otherwise, and the goals
+# CHECK_HOLD_GOAL_COUNT (hold buffers) and CHECK_HOLD_GOAL_PCT (their share of cell area)
 set slvt_limit 35.0
 set hold_limit 8.0
 
@@ -70,10 +71,23 @@ set verdict [expr {$hold_pct <= $hold_limit ? "pass" : "FAIL"}]
 puts [format "hold buffers: %d named %s, %.1f um2, %.2f%% of cell area (limit %.0f%%) %s" \
     $hold $hold_pattern [dict get $areas hold] $hold_pct $hold_limit $verdict]
 if {$verdict eq "FAIL"} { incr failures }
+set checks 2
+if {[info exists ::env(CHECK_HOLD_GOAL_COUNT)] && $::env(CHECK_HOLD_GOAL_COUNT) ne ""} {
+    set verdict [expr {$hold <= $::env(CHECK_HOLD_GOAL_COUNT) ? "pass" : "FAIL"}]
+    puts [format "hold buffer goal: %d of at most %d %s" $hold $::env(CHECK_HOLD_GOAL_COUNT) $verdict]
+    if {$verdict eq "FAIL"} { incr failures }
+    incr checks
+}
+if {[info exists ::env(CHECK_HOLD_GOAL_PCT)] && $::env(CHECK_HOLD_GOAL_PCT) ne ""} {
+    set verdict [expr {$hold_pct <= $::env(CHECK_HOLD_GOAL_PCT) ? "pass" : "FAIL"}]
+    puts [format "hold buffer goal: %.2f%% of cell area, at most %.2f%% %s" $hold_pct $::env(CHECK_HOLD_GOAL_PCT) $verdict]
+    if {$verdict eq "FAIL"} { incr failures }
+    incr checks
+}
 puts [format "utilization: %.1f%% of the core (%.1f um2), cells, taps and macros" $utilization $core_area]
 
 if {$failures > 0} {
-    puts "CELL MIX FAIL: $failures of 2 limits"
+    puts "CELL MIX FAIL: $failures of $checks limits and goals"
     exit 1
 }
 puts "CELL MIX PASS"

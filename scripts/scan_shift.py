@@ -195,12 +195,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--macro-model", default="tb/models/fakeregfile_128x64.v")
-    parser.add_argument("--gate-model", default="scripts/scan_models/ICGx1_ASAP7_75t_L.v")
+    parser.add_argument("--gate-model", nargs="+",
+                        default=["scripts/scan_models/ICGx1_ASAP7_75t_L.v", "scripts/scan_models/ICGx1_ASAP7_75t_SL.v"])
     parser.add_argument("--testbench", default="scripts/scan_shift_tb.v")
     parser.add_argument("--threads", type=int, default=3)
     arguments = parser.parse_args()
 
-    for path in (arguments.netlist, arguments.macro_model, arguments.gate_model, arguments.testbench):
+    for path in (arguments.netlist, arguments.macro_model, *arguments.gate_model, arguments.testbench):
         if not os.path.isfile(path):
             fail(f"missing {path}")
     for tool in ("yosys", "verilator"):
@@ -225,7 +226,7 @@ def main():
     run(["yosys", "-q", "-s", os.path.join(work, "cells.ys")], os.path.join(work, "yosys.log"))
 
     ports = {}
-    for path in (cells, arguments.gate_model, arguments.macro_model):
+    for path in (cells, *arguments.gate_model, arguments.macro_model):
         ports.update(read_ports(path))
 
     # cells without signal pins, such as taps, get empty modules
@@ -257,7 +258,7 @@ def main():
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(arguments.threads),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb",
          f"-GCYCLES={cycles}", "--Mdir", build, "-o", "scan_shift_sim",
-         arguments.testbench, cells, stubs, arguments.gate_model, arguments.macro_model, arguments.netlist],
+         arguments.testbench, cells, stubs, *arguments.gate_model, arguments.macro_model, arguments.netlist],
         os.path.join(work, "verilator.log"))
     trace_file = os.path.join(work, "trace.hex")
     if os.path.exists(trace_file):

@@ -68,8 +68,9 @@ clock-slew: $(CHECK_SPEF_FILE)
 # slvt share, hold buffer area and utilization
 cell-mix:
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix.log 2>&1; status=$$?; \
-	grep -E '^(database|standard cells|slvt|hold buffers|utilization|CELL MIX|Error)' $(CHECK_DIR)/cell_mix.log; exit $$status
+	@CHECK_DB=$(CHECK_DB) CHECK_HOLD_GOAL_COUNT=$(CHECK_HOLD_GOAL_COUNT) CHECK_HOLD_GOAL_PCT=$(CHECK_HOLD_GOAL_PCT) \
+	    $(CHECK_OPENROAD) scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix.log 2>&1; status=$$?; \
+	grep -E '^(database|standard cells|slvt|hold buffer|utilization|CELL MIX|Error)' $(CHECK_DIR)/cell_mix.log; exit $$status
 
 # margin left for the ECO
 eco-gap: $(CHECK_SPEF_FILE)
@@ -127,11 +128,12 @@ cell-mix-fault:
 	CHECK_DB=$(CHECK_DB) DAMAGED_DB=$(CHECK_FAULTS)/cell_mix.odb $(CHECK_OPENROAD) scripts/damage_cell_mix.tcl \
 	    > $(CHECK_FAULTS)/damage_cell_mix.log 2>&1 || { tail -n 5 $(CHECK_FAULTS)/damage_cell_mix.log; exit 1; }
 	@grep '^damaged' $(CHECK_FAULTS)/damage_cell_mix.log
-	@if CHECK_DB=$(CHECK_FAULTS)/cell_mix.odb $(CHECK_OPENROAD) scripts/cell_mix.tcl > $(CHECK_FAULTS)/cell_mix.log 2>&1; then \
+	@if CHECK_DB=$(CHECK_FAULTS)/cell_mix.odb CHECK_HOLD_GOAL_COUNT=$(CHECK_HOLD_GOAL_COUNT) CHECK_HOLD_GOAL_PCT=$(CHECK_HOLD_GOAL_PCT) \
+	        $(CHECK_OPENROAD) scripts/cell_mix.tcl > $(CHECK_FAULTS)/cell_mix.log 2>&1; then \
 	    echo "FAULT MISSED: cell mix passed an all-SLVT database"; exit 1; \
 	fi; \
-	grep -E '^(slvt|hold buffers|CELL MIX)' $(CHECK_FAULTS)/cell_mix.log; \
-	grep -q '^CELL MIX FAIL: 2 of 2' $(CHECK_FAULTS)/cell_mix.log || { echo "FAULT MISSED: cell mix did not fail both limits"; exit 1; }; \
+	grep -E '^(slvt|hold buffer|CELL MIX)' $(CHECK_FAULTS)/cell_mix.log; \
+	grep -q '^CELL MIX FAIL: \([0-9]*\) of \1 ' $(CHECK_FAULTS)/cell_mix.log || { echo "FAULT MISSED: cell mix did not fail every limit and goal"; exit 1; }; \
 	echo "fault caught: cell mix"
 
 eco-gap-fault: $(CHECK_SPEF_FILE)
