@@ -166,6 +166,15 @@ the worst hold slack +4.6 ps, against +35.6 ps and +5.7 ps (at 5 ps of
 uncertainty) in the freeze revision (``runs/release.rst``,
 ``runs/eco_route.rst``).
 
+The macro clocks are gated inside the block. Each of the 22 macro ports has
+its own clock gate, enabled by the port's registered enable and by
+``scan_en`` as test enable, followed by a BUFx12f that drives the macro pin.
+The gates belong to the block's clock tree and hang on it about 100 ps ahead
+of the registers, so the integrator sees only ``clk`` and no generated clock.
+While ``scan_en`` is high, every macro port is clocked on every edge, which the
+shift mode needs. In functional mode ``scan_en`` is held low, as before. The
+timing views and SDCs describe the gated tree.
+
 ``make views`` writes the views of the freeze revision and ``make eco-views``
 those of the ECO revision into ``build/flow/views``. NAME is ``insch_ecmp`` or
 ``insch_ecmp_eco``.

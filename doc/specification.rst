@@ -15,7 +15,7 @@ of a resilient bucket table, and hash B chooses the bucket, whose member is the
 member link. A bucket changes its member only after an idle sweep has found it
 unused for a whole walk, so live flows are never reordered.
 
-The block is implemented flat in ASAP7 at 1.2 GHz with 26,559 cells after
+The block is implemented flat in ASAP7 at 1.2 GHz with 26,655 cells after
 synthesis and eleven fakeregfile_128x64 macros.
 
 Parameters
@@ -647,17 +647,19 @@ figures below come from synthesis and placement at ``LABEL_DEPTH`` 16.
    * - Latency
      - 16 cycles against the limit of 20, with 4 cycles of margin.
    * - Cells
-     - 26,559 after synthesis (7,056 flops, one clock gate, eleven macros)
-       and 30,253 placed, against a ceiling of 100,000. The size depends
+     - 26,655 after synthesis (7,056 flops, 23 clock gates, eleven macros)
+       and 30,374 placed, against a ceiling of 100,000. The size depends
        most on ``LABEL_DEPTH``, and 16 is the largest accepted depth and the
        nearest to the 50,000 cells first estimated. No logic is added to
        reach a size.
    * - Outline
      - 4,058 um2 of standard cells and 3,090 um2 of macros at 48%
-       utilization need about 14,890 um2 of core. At 2:1 on the placement
-       grid the core is 174.96 by 85.32 um (47.88%), and a margin of
-       2.16 um gives a die of 179.28 by 89.64 um. Placed, with buffers,
-       taps and scan flops, the utilization is 54.6%.
+       utilization needed about 14,890 um2 of core at the first RTL freeze.
+       At 2:1 on the placement grid the core is 174.96 by 85.32 um (316
+       rows, 47.88%), and a margin of 2.16 um gives a die of 179.28 by
+       89.64 um. The outline is held at those rows since. The release 1.2
+       netlist has 4,077 um2 of standard cells (48.0%), and placed, with
+       buffers, taps and scan flops, the utilization is 54.8%.
    * - Macro row
      - Eleven macros 8.36 um wide take 91.96 um of the 174.96 um core width
        and leave 83.0 um. Five pin channels of 11.8 um between pin faces
@@ -667,21 +669,97 @@ figures below come from synthesis and placement at ``LABEL_DEPTH`` 16.
      - At most 3% per rail, with 3 mW per macro assumed. Sign-off adds the
        3 mW to the macro view's own clock power of 1.345 pJ on each edge of
        both clock pins (about 6.5 mW per macro at 1.2 GHz with free-running
-       clocks), so the figure is conservative. The macro clocks may be gated
-       by their port enables through the clock gate wrapper. The flow's own
+       clocks), so the figure is conservative. The macro clocks are gated
+       by their port enables, which leaves about 2.8 of the 22 pins clocked
+       per cycle on the workload. The flow's own
        estimate at placement is 2.4% on VDD and 2.0% on VSS, which is not
        sign-off's figure.
    * - Vt
-     - LVT is free. SLVT is at most 35% of cells, against 9.7% after
-       synthesis and 4.9% placed.
+     - LVT is free. SLVT is at most 35% of cells, against 9.9% after
+       synthesis and 5.3% placed.
    * - Hold buffers
-     - At most 8% of cell area.
+     - At most 8% of cell area. The goals of release 1.2 are derived in
+       section Hold margins.
    * - Scan
      - 7,056 flops in 16 chains of 441, against at most 500 per chain.
    * - ECO
      - At most 3% of the standard cells added or resized, proved equivalent
        to the frozen netlist. Clock tree, macros, pins and placement stay
        frozen apart from local legalization.
+
+Hold margins
+~~~~~~~~~~~~
+
+The record of release 1.1 (``runs/power.rst``, sections Hold buffers by step
+and Hold buffers by endpoint class) shows what the hold buffers mend. The
+header and tag inputs took 2,994 of the tree step's 4,211 buffers. Their
+registers are clocked up to 17 ps after the reference register of the port
+budget at FF, so each needs 25 to 40 ps of delay at SS, which a BUFx2 gives in
+steps of 11 ps at FF. The scan hops took 440, and 359 of the 368 hops below
+the margin joined two leaf clock nets. The flop-to-flop copies took 762, and
+their worst routed shift is skew between neighbouring flops.
+
+Three changes follow from it. After the tree, each chain is reordered so that
+the flops of one leaf net follow each other, which cuts the hops between
+leaves from 3,820 to 1,059. Hold repair may use the HB4xp67 delay cell, which
+gives 28 ps at FF in 1.4 times the area of a BUFx2. The margins are derived
+below. The tree builder's clustering was not changed, so the skew between
+neighbouring flops, and the flop-to-flop buffers that it causes, remain as in
+release 1.1.
+
+Each step repairs hold to a margin over the 5 ps uncertainty. After routing,
+the 5th percentile of the routed shift is -5.8 ps for the header inputs,
+-3.1 ps for flop-to-flop copies and -2.2 ps for scan hops. Macro pins shift by
+up to -12.4 ps but start 24 ps or more above the margin and take no buffer.
+The ECO raises the uncertainty by 5 ps and repairs to 5 ps over it, so it
+reaches every endpoint that is routed below 10 ps at freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Margin
+     - Reason
+   * - tree step, shift step
+     - 10 ps
+     - Keeps the 5th percentile of every repaired class at 4.2 ps or more
+       after routing. The model of the record puts 37 endpoints below 5 ps
+       and 268 below 10 ps, and at 12 ps it overstated the real count about
+       three times, so the ECO reaches about 90 to 270 endpoints.
+   * - route step (global route)
+     - 6 ps
+     - Catches the endpoints that global route reads more than 4 ps below
+       the tree step's margin.
+   * - closure (routed parasitics)
+     - 6 ps
+     - Repairs the tail below the ECO's own margin, so that the closure's
+       route leaves every endpoint above 0 at freeze.
+
+With one delay cell an endpoint, the ECO adds about 90 to 270 hold cells,
+which with the 200 other edits of release 1.1 come to 0.8 to 1.3% of the
+standard cells. That leaves a reserve of at least 1.7% (about 600 cells) of the
+3% budget. A lower margin saves little. Trial tree steps on the release 1.2
+netlist with BUFx2 inserted 4,150 hold buffers at 6 ps and 4,644 at 10 ps,
+while the model's ECO reach grows from 268 to 374 endpoints.
+
+The freeze revision may hold at most 1,700 hold cells. A trial tree step at
+10 ps with the delay cell inserted 1,546 and the shift step 82, and the route
+step and the closure may each mend the 37 endpoints that the model puts below
+5 ps. The tapeout revision may hold at most 5.98% of the cell area in hold
+cells, as release 1.1 did. ``make signoff`` checks both goals with the cell
+mix check.
+
+RTL freeze
+----------
+
+Release 1.2 freezes the RTL at commit dc8c17d. It replaces the freeze of
+releases 1.0 and 1.1 (commit 0070445) because the power record of release 1.1
+(``runs/power.rst``) shows that the macro clocks drew 71 of the 133 mW while
+2.76 of their 22 pins were enabled per cycle. The change gates the clock of
+each macro port by its enable (section Clock tree) and brings ``scan_en`` to
+the memory wrappers as their test enable. The function, the ports, the
+testbench and the outline of 179.28 by 89.64 um are unchanged.
 
 ECO revision
 ------------
@@ -886,11 +964,11 @@ resets shorter than specified and makes the environment harder.
      - abc pdr, unbounded
      - A member changes only when at least 12 cycles have passed since the
        last lookup of its bucket
-     - PASS, 26 s
+     - PASS, 20 s
    * - ``data``
      - smtbmc z3, k-induction with k = 12
      - Images, the stored word, the member and table reads equal the shadow
-     - PASS, 69 s
+     - PASS, 55 s
    * - ``cover``
      - smtbmc yices, depth 44
      - The seven covers below

@@ -1,0 +1,74 @@
+# $PYTHON_EXE scripts/drc_windows.py DRC_FOLDER... [--die W H] [--point X Y]...
+# Sign-off's drc check clips the GDS to windows of a grid of 18 by 9 over the die and runs the deck
+# on each window file. A window is named here by its column and row, read from the clip box: the
+# layer with the narrowest extent in x gives the column and the one narrowest in y gives the row.
+
+import argparse
+import pathlib
+import sys
+
+import klayout.db as db
+
+COLUMNS = 18
+ROWS = 9
+
+
+def window_of(path, width, height):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    narrow_x = None
+    narrow_y = None
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() >= width - 1 and box.height() >= height - 1:
+            continue
+        if narrow_x is None or box.width() < narrow_x.width():
+            narrow_x = box
+        if narrow_y is None or box.height() < narrow_y.height():
+            narrow_y = box
+    if narrow_x is None:
+        sys.exit(f"DRC WINDOWS FAIL: {path} holds no clipped shape")
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    column = int(narrow_x.center().x // step_x)
+    row = int(narrow_y.center().y // step_y)
+    if narrow_x.width() > 1.5 * step_x or narrow_y.height() > 1.5 * step_y:
+        sys.exit(f"DRC WINDOWS FAIL: {path} is wider than one window")
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--die", nargs=2, type=float, default=[179.28, 89.64])
+    parser.add_argument("--point", nargs=2, type=float, action="append", default=[])
+    arguments = parser.parse_args()
+    width, height = arguments.die
+
+    covered = set()
+    for folder in arguments.folders:
+        files = sorted(pathlib.Path(folder).glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+        if not files:
+            sys.exit(f"DRC WINDOWS FAIL: no window files in {folder}")
+        windows = [window_of(path, width, height) for path in files]
+        if len(set(windows)) != len(windows):
+            sys.exit(f"DRC WINDOWS FAIL: {folder} names one window twice")
+        covered.update(windows)
+        names = " ".join(f"{column},{row}" for column, row in sorted(windows))
+        print(f"{folder}: {len(windows)} windows (column,row): {names}")
+
+    total = COLUMNS * ROWS
+    print(f"together: {len(covered)} of {total} windows, {100.0 * len(covered) / total:.1f}% of the die")
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    for x, y in arguments.point:
+        window = (int(x // step_x), int(y // step_y))
+        state = "checked" if window in covered else "not checked"
+        print(f"point {x:.3f} {y:.3f}: window {window[0]},{window[1]} {state}")
+
+
+main()
