@@ -169,8 +169,9 @@ uncertainty) in the freeze revision (``runs/release.rst``,
 The macro clocks are gated inside the block. Each of the 22 macro ports has
 its own clock gate, enabled by the port's registered enable and by
 ``scan_en`` as test enable, followed by a BUFx12f that drives the macro pin.
-The gates belong to the block's clock tree and hang on it about 100 ps ahead
-of the registers, so the integrator sees only ``clk`` and no generated clock.
+The gates belong to the block's clock tree, which clocks the macro pins about
+100 ps (SS) ahead of the registers, so the integrator sees only ``clk`` and no
+generated clock.
 While ``scan_en`` is high, every macro port is clocked on every edge, which the
 shift mode needs. In functional mode ``scan_en`` is held low, as before. The
 timing views and SDCs describe the gated tree.

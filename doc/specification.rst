@@ -599,10 +599,11 @@ every edge in shift mode. Every port enable is a register output
 (``read_enable`` and ``write_enable`` in the table units, ``issue_valid`` and
 ``write_enable`` in each bucket lane), launched at edge t for the access at
 edge t+1. The gate's latch is open while the clock is low, so the enable must
-reach the gate before edge t+1 arrives there. That edge reaches the gate about
-110 ps (SS) before the registers' mean, which leaves about 650 ps for a path
-that is one wire, and sign-off times it as the gate's setup and hold in
-functional mode. The macro model ignores an edge whose enable is low and a
+reach the gate before edge t+1 arrives there. The gates stand at the macro
+pins, ahead of the macro branch's driver, so at SS they see the edge about
+185 ps before the registers' mean. The enable path is one flop and one wire,
+which left 410 ps of setup slack on the worst gate at the tree step, and sign-off
+times it as the gate's setup and hold in functional mode. The macro model ignores an edge whose enable is low and a
 missing edge alike, so the gating keeps the function.
 
 The ICGx1 cannot drive the 25 fF clock pin within the slew limit, so the tree

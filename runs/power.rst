@@ -353,3 +353,54 @@ deficit. A trial tree step on the release 1.2 netlist at 6 ps, with the chains
 reordered by leaf, inserted 4,150 hold buffers and the shift step 168, against
 the estimate of 3,708 and 221 (``runs/runs.rst``). The header class needs
 whole buffers of about 12 ps at FF, and a lower margin seldom saves one.
+
+Release 1.2 tree step
+---------------------
+
+The gating and the margins were judged at the tree step of the build-folder
+run of commit 32139aa, before any route (``build/flow/reports/cts_clock.txt``,
+``cts_area.txt``, placement estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 1.1
+   * - lead of the macro pins over their registers at FF, least
+     - 46.5 ps (``bucket_ram2``)
+     - 47.6 ps (``bucket_ram2``)
+   * - lead at SS, least
+     - 95.6 ps
+     - 92.4 ps
+   * - worst clock slew at SS on the 110 pins of the gated branches
+     - 54.9 ps (a gate's ``CLK``)
+     - no gates
+   * - own clock-slew check at SS, every clock pin
+     - 2 pins over 60 ps (77.3, 67.9)
+     - 2 pins over 60 ps (77.7, 68.5)
+   * - worst setup slack of a macro gate's enable at SS
+     - +410.4 ps
+     - no gates
+   * - hold cells of the tree step and the shift step
+     - 1,546 and 82
+     - 4,211 and 221
+   * - hold cells, share of cell area after the tree step
+     - 2.95%
+     - 5.62%
+   * - hops between leaf clock nets
+     - 1,059
+     - 3,820
+
+The DR9 lead holds on every macro. The gated branches, from each channel
+buffer's output to the macro pins, stay under 60 ps at SS. The own clock-slew
+check fails on placement estimates at the inputs of the two east channel
+buffers, which sit on the long trunk to the bucket channels. Release 1.1 shows
+the same two pins at the same step, and its routed layout passed the check and
+sign-off's clock slew, so the trunk was left as it is and the routed result
+decides.
+
+With the LVT cells of release 1.1 on the macro branch, the gate's delay left
+the bucket macros a lead of 38.3 to 41.9 ps at FF. The gates, drivers,
+channel buffers and trunks are therefore SLVT, 51 cells in all.

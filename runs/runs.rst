@@ -220,3 +220,43 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC, both SIGNOFF PASS; 348 nets routed again
      - 5,500.0 (freeze), 5,506.1 (ECO)
      - Release runs
+   * - tree step of the gated netlist, LVT macro branch, to CTS_STOP
+     - dc8c17d before its last change (build folder)
+     - tree, before hold repair
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - Power record
+   * - tree step of the gated netlist, SLVT macro branch, chains by leaf, BUFx2 hold repair at 6 ps
+     - dc8c17d before its last change (build folder)
+     - tree and hold repair, shift step
+     - +11.6 (estimate)
+     - 0
+     - +6.1 (estimate), 4,150 and 168 hold buffers
+     - not run
+     - not run
+     - 5,478.7
+     - Power record
+   * - the same at 10 ps (first build-folder run of dc8c17d, stopped after the tree)
+     - dc8c17d
+     - tree and hold repair
+     - +8.5 (estimate)
+     - 0
+     - +9.8 (estimate), 4,644 hold buffers
+     - not run
+     - not run
+     - 5,514.7
+     - Power record
+   * - the same at 10 ps with the HB4xp67 delay cell
+     - 32139aa
+     - tree and hold repair, shift step
+     - +11.6 (estimate)
+     - 0
+     - +8.0 (estimate), 1,546 and 82 hold cells
+     - not run
+     - not run
+     - 5,333.7
+     - Power record
