@@ -1,12 +1,15 @@
 """Holds the wiring of routed DEF nets as fixed wiring, and takes the nets to route out.
 
-hold BASE.def NETS.txt OUT.def ROUTE.txt CELLS.txt [PINS.txt]
+hold BASE.def NETS.txt OUT.def ROUTE.txt CELLS.txt [PINS.txt [STOPS.txt]]
     Every other net with wiring keeps it as FIXED wiring, which the router does not rip up, and
     against which it checks every rule. Signal nets whose M1 or M2
     wires or lowest vias lie over a changed cell (CELLS.txt, "xmin ymin xmax ymax name" a line)
     lose their wiring instead, and so do those whose M2 wire ends on the bar of an SDFH scan pin
-    at a routing-window edge away from the pin's access points (PINS.txt, from route_nets.tcl).
+    at a routing-window edge away from the pin's access points (PINS.txt, from route_nets.tcl),
+    and the nets of STOPS.txt, on which the router stopped with DRT-1231.
     ROUTE.txt lists them with the nets of NETS.txt.
+pin_net BASE.def INSTANCE PIN
+    Prints the net on one pin, with the instance named as the router names it.
 markers CHECK.rpt ROUTED.txt BASE.def RIP.txt PAIRS.txt
     Reads the markers of a design rule check of the merged database and leaves those between
     held nets alone. Every net of ROUTED.txt (the nets routed so far) in a marker goes to
@@ -163,7 +166,7 @@ def m2_paths(statements):
     return segments, landings
 
 
-def hold(base, nets_file, out, route_file, cells_file, pins_file=None):
+def hold(base, nets_file, out, route_file, cells_file, pins_file=None, stops_file=None):
     lines = read_lines(base)
     routed = net_names(nets_file)
     boxes = cell_boxes([cells_file])
@@ -178,6 +181,8 @@ def hold(base, nets_file, out, route_file, cells_file, pins_file=None):
         wiring = {name: m2_paths(statements) for name, _, _, head, statements in parsed
                   if statements and name not in routed and "+ USE CLOCK" not in head}
         pin_ends = scan_pin_ends(pins_file, wiring)
+    if stops_file:
+        pin_ends |= net_names(stops_file)
     kept = []
     over = []
     held = 0
@@ -318,9 +323,22 @@ def guides(guides_file, nets_file, out):
         handle.write("\n".join(kept) + "\n")
 
 
+def pin_net(base, instance, pin):
+    lines = read_lines(base)
+    start, end = section(lines, "NETS")
+    wanted = f"( {instance} {pin} )"
+    for name, first, last in entries(lines, start, end):
+        if any(wanted in line for line in lines[first:last + 1]):
+            print(name)
+            return
+    raise SystemExit(f"def_wires: no net on {instance} {pin}")
+
+
 if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
-    if command == "hold" and len(sys.argv) in (7, 8):
+    if command == "pin_net" and len(sys.argv) == 5:
+        pin_net(*sys.argv[2:])
+    elif command == "hold" and len(sys.argv) in (7, 8, 9):
         hold(*sys.argv[2:])
     elif command == "markers" and len(sys.argv) == 7:
         markers(*sys.argv[2:])

@@ -56,11 +56,29 @@ for pass in 1 2 3 4 5 6; do
             exit 0
         fi
     fi
-    python3 eco/def_wires.py guides "$dir/guides.txt" "$dir/route.txt" "$dir/held_guides.txt"
     # Each pass stops after twenty iterations, and the next pass starts from the check of the
     # merged database.
+    # The router can still stop with DRT-1231 on a held net whose wire ends on a pin that it cannot
+    # reach again. That net is released as well, and the route starts over, up to three times.
     iterations=20
-    ECO_STEP=route ECO_WORK=$dir ECO_ITERATIONS=$iterations $OPENROAD eco/route_nets.tcl
+    : > "$dir/stops.txt"
+    for attempt in 1 2 3 4; do
+        python3 eco/def_wires.py guides "$dir/guides.txt" "$dir/route.txt" "$dir/held_guides.txt"
+        if ECO_STEP=route ECO_WORK=$dir ECO_ITERATIONS=$iterations $OPENROAD eco/route_nets.tcl \
+            > "$dir/route_$attempt.log" 2>&1; then
+            break
+        fi
+        pin=$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$dir/route_$attempt.log")
+        if [ "$pass" != 1 ] || [ "$attempt" = 4 ] || [ -z "$pin" ]; then
+            tail -n 20 "$dir/route_$attempt.log"
+            exit 1
+        fi
+        net=$(python3 eco/def_wires.py pin_net "$dir/base.def" "${pin%/*}" "${pin##*/}")
+        echo "$net" >> "$dir/stops.txt"
+        echo "route_nets: DRT-1231 on $pin, net $net released" | tee -a "$report"
+        python3 eco/def_wires.py hold "$dir/base.def" "$dir/nets.txt" "$dir/held.def" "$dir/route.txt" \
+            "$dir/cells.txt" "$dir/pins.txt" "$dir/stops.txt" | tee "$dir/hold.txt"
+    done
     python3 eco/def_wires.py extract "$dir/routed.def" "$dir/route.txt" "$dir/routed_nets.def"
     ECO_STEP=merge ECO_IN=$from ECO_OUT=$out ECO_WORK=$dir $OPENROAD eco/route_nets.tcl
     sort -u "$work/routed.txt" "$dir/route.txt" -o "$work/routed.txt"

@@ -86,8 +86,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 
 # buffers left without a load
+# They are taken in the order of their names, because the order of removal decides the numbers
+# of the objects created later, and so the routed result.
+set by_name {}
+foreach buffer $hop_buffers { dict set by_name [$buffer getName] $buffer }
 set removed 0
-foreach buffer [lsort -unique $hop_buffers] {
+foreach name [lsort [dict keys $by_name]] {
+    set buffer [dict get $by_name $name]
     set net [[$buffer findITerm Y] getNet]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $buffer
