@@ -155,16 +155,17 @@ goes to chip integration, and the ECO revision ``insch_ecmp_eco`` goes to
 tapeout. Both have the same function, ports, pin order, outline, macros,
 clock tree and placement of every frozen cell. The ECO revision meets hold
 with 10 ps of uncertainty (5 ps at freeze) and a data transition of at most
-90 ps (120 ps at freeze). It gives 181 drivers of slow nets their SLVT twins,
-which keep the footprint and every wire, resizes 4 cells and adds 76 (61 hold
-buffers and 15 slew buffers), 0.73% of the frozen standard cells in all. It
-routes 348 nets again: the nets of the added and resized cells, the signal
-nets whose frozen wires lay over those cells, and two nets whose frozen wire
-ended on a scan pin where the router stops. Every clock wire and every other
-signal wire is the freeze revision's. The worst setup slack is +35.7 ps and
-the worst hold slack +4.6 ps, against +35.6 ps and +5.7 ps (at 5 ps of
-uncertainty) in the freeze revision (``runs/release.rst``,
-``runs/eco_route.rst``).
+90 ps (120 ps at freeze). It gives 145 drivers of slow nets their SLVT twins,
+which keep the footprint and every wire, and adds 49 cells (41 hold cells and
+8 slew buffers), 0.58% of the frozen standard cells in all. It routes 208 nets
+again: the nets of the added cells and the signal nets whose frozen wires lay
+over them. Every clock wire and every other signal wire is the freeze
+revision's. The worst setup slack is +27.3 ps and the worst hold slack
++5.1 ps, against +27.3 ps and +6.3 ps (at 5 ps of uncertainty) in the freeze
+revision. These figures are those of the release 1.2 build in the build
+folder (``runs/release.rst``, section Release 1.2 attempt). Release 1.1
+(commit e261237), with free-running macro clocks, remains the released block
+until a release run of release 1.2 passes.
 
 The macro clocks are gated inside the block. Each of the 22 macro ports has
 its own clock gate, enabled by the port's registered enable and by

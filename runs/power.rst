@@ -404,3 +404,90 @@ decides.
 With the LVT cells of release 1.1 on the macro branch, the gate's delay left
 the bucket macros a lead of 38.3 to 41.9 ps at FF. The gates, drivers,
 channel buffers and trunks are therefore SLVT, 51 cells in all.
+
+Release 1.2 results
+-------------------
+
+These figures come from the build-folder run of the release 1.2 flow
+(``runs/release.rst``, section Release 1.2 attempt), printed by
+``scripts/power_record.py`` from its sign-off folders. The freeze revision of
+the release run from a clean clone gave the same power, 69.888 mW. The workload, mode
+(``func``) and corner (TT) are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part (mW)
+     - Release 1.1 freeze
+     - Release 1.2 freeze
+     - Release 1.2 ECO
+   * - total (goal at most 80.0)
+     - 133.2
+     - 69.9
+     - 69.9
+   * - internal, switching, leakage
+     - 90.1, 8.6, 1.5
+     - 27.5, 7.9, 1.5
+     - 27.5, 7.9, 1.5
+   * - clock, sequential, combinational
+     - 7.9, 13.4, 6.4
+     - 7.6, 13.3, 5.5
+     - 7.6, 13.3, 5.6
+   * - macro (with the 33.0 of the configuration)
+     - 105.5
+     - 43.5
+     - 43.5
+   * - macro internal power, eleven instances
+     - 71.0
+     - 8.9
+     - 8.9
+   * - standard cells
+     - 27.7
+     - 26.4
+     - 26.5
+
+Each macro clock pin now toggles twice in each cycle in which its enable is
+high (``rclk`` of ``label_ram0``: 0.353 toggles per cycle against a read duty of
+0.1765), and the macro internal power fell to the 8.9 mW that the duties
+predicted. The gates and their drivers are in the clock part, which fell
+slightly with the smaller repair. The standard cells lost 1.3 mW, mostly from
+the hold cells.
+
+Leakage is 1.48 mW, 5.6% of the standard-cell power. The power goal is met
+after the macro gating, so no cell was moved to RVT for leakage, and the
+figure is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Hold cells by step
+     - Release 1.2
+     - Release 1.1
+   * - tree step
+     - 1,546
+     - 4,211
+   * - shift step
+     - 82
+     - 221
+   * - route step
+     - 4
+     - 11
+   * - closure
+     - 1
+     - 10
+   * - freeze revision (goal at most 1,700)
+     - 1,633, 3.10% of cell area
+     - 4,453, 5.90%
+   * - ECO
+     - 41
+     - 61
+   * - tapeout revision (goal at most 5.98%)
+     - 1,674, 3.18% of cell area
+     - 4,514, 5.98%
+
+The hold cells of release 1.2 are HB4xp67 delay cells apart from a few
+BUFx2. The ECO stayed within the reach that the margin was derived for: 41
+hold cells in shift mode and none in functional mode, with 145 SLVT twins and
+8 slew buffers, 0.58% of the cells against the budget of 3%.

@@ -1,6 +1,248 @@
 Release runs
 ============
 
+Release 1.2 attempt
+-------------------
+
+Release 1.2 gates the macro clocks, reorders the scan chains by clock leaf and
+repairs hold with a delay cell (``runs/power.rst``). It was built twice. The
+build-folder run passed sign-off on both levels, and the release run from a
+clean clone stopped in the ECO's route, so no release 1.2 is declared.
+
+Build-folder run
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in the build folder on 8 threads with the flow of commit
+32139aa. Its ECO sign-off read the configuration of 39e0579, whose goal on
+nets routed again (213) was counted by the rule on this run's base before the
+route. The flow took 93 minutes from the tree step to the ECO's views (the
+placement of the same netlist was kept from a first run, stopped after its
+tree step), and sign-off with the own checks 30 minutes::
+
+    SIGNOFF PASS insch_ecmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    slvt: 1705 of 33166 cells, 5.14% (limit 35%) pass
+    hold buffers: 1633 named ^hold[0-9]+$, 166.5 um2, 3.10% of cell area (limit 8%) pass
+    hold buffer goal: 1633 of at most 1700 pass
+    hold buffers: 1674 named ^hold[0-9]+$, 170.6 um2, 3.18% of cell area (limit 8%) pass
+    hold buffer goal: 3.18% of cell area, at most 5.98% pass
+    ECO gap 96 against a budget of 994 (3% of 33166 standard cells)
+    CLOCK SLEW PASS: func shift at ss ff tt
+    SCAN SHIFT PASS: 16 chains, 7056 flops
+    MAKE SIGNOFF PASS
+
+.. image:: release_1_2_build.png
+   :width: 600
+
+The picture shows the freeze revision of this run (``flow/picture.py`` on
+``final.def``, MD5 811e68a8446d7d70e9aaff6ec63ee747).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``insch_ecmp``
+     - ``insch_ecmp_eco``
+   * - setup slack (ns)
+     - 0.027329
+     - 0.027329
+   * - hold slack (ns)
+     - 0.006304
+     - 0.005100
+   * - power (mW, estimate, goal at most 80)
+     - 69.89
+     - 69.91
+   * - IR drop (estimate)
+     - 0.47% (3.3 mV)
+     - 0.47% (3.3 mV)
+   * - standard-cell area (um2)
+     - 5,361.3
+     - 5,366.4
+   * - placed cells
+     - 33,166
+     - 33,215
+   * - cells added, resized (SLVT twins included)
+     -
+     - 49, 145 (0.58%)
+   * - nets routed again (goal of the rule: 213)
+     -
+     - 208
+
+Worst paths of both revisions, from sign-off's timing reports
+(``scripts/worst_paths.py``). In shift mode, sign-off's worst setup paths all
+start at input ports, so the register-to-register paths come from
+``scripts/register_paths.tcl`` on the same databases and sign-off's
+parasitics, in the freeze revision's shift SDC (5 ps of hold uncertainty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 8 28 28 10
+
+   * - Revision
+     - Mode
+     - Check
+     - Corner
+     - Start point
+     - End point
+     - Slack (ps)
+   * - both
+     - func
+     - setup
+     - SS
+     - ``u_group_select.digit_6[11]$_SDFF_PP0_``
+     - ``u_group_select.point_7[7]$_DFF_P_``
+     - 27.3
+   * - both
+     - func
+     - setup
+     - SS
+     - ``u_group_select.digit_6[11]$_SDFF_PP0_``
+     - ``u_group_select.point_7[8]$_DFF_P_``
+     - 27.9
+   * - both
+     - func
+     - setup
+     - SS
+     - ``u_group_select.point_7[2]$_DFF_P_``
+     - ``u_path_lookup.access_pending$_SDFFE_PP0P_``
+     - 32.1
+   * - freeze
+     - func, shift
+     - hold
+     - FF
+     - ``u_label_lookup.label_ram0.write_data[55]$_DFFE_PP_``
+     - ``u_label_lookup.label_ram0.write_data[58]$_DFFE_PP_``
+     - 6.3
+   * - freeze
+     - func, shift
+     - hold
+     - FF
+     - ``u_result_output.tag_line[130]$_DFF_P_``
+     - ``header_tag[28]$_DFF_P_``
+     - 6.9
+   * - freeze
+     - func, shift
+     - hold
+     - FF
+     - ``header_data[501]$_DFF_P_``
+     - ``u_key_builder.aligned[381]$_DFF_P_``
+     - 7.2
+   * - ECO
+     - func, shift
+     - hold
+     - FF
+     - ``u_bucket_stage.lane[1].issue_sweep$_SDFF_PP0_``
+     - ``u_bucket_stage.lane[1].sweep_count[3]$_SDFFE_PP0N_``
+     - 5.1
+   * - ECO
+     - func, shift
+     - hold
+     - FF
+     - ``u_bucket_stage.lane[3].issue_activity[0]$_SDFF_PP0_``
+     - ``u_bucket_stage.lane[3].fetch_activity[0]$_SDFF_PP0_``
+     - 5.1
+   * - ECO
+     - func, shift
+     - hold
+     - FF
+     - ``u_bucket_stage.lane[2].fetch_activity[1]$_SDFF_PP0_``
+     - ``u_bucket_stage.lane[1].word_data[61]$_DFF_P_``
+     - 5.2
+   * - freeze
+     - shift
+     - setup (ports)
+     - SS
+     - ``axi_aresetn``, ``axi_awvalid``, ``axi_arvalid``
+     - ``u_control.request_now``, ``u_control.execute_now``, ``request_address[4]``
+     - 5,515.5, 5,533.3, 5,538.2
+   * - ECO
+     - shift
+     - setup (ports)
+     - SS
+     - the same three ports and flops
+     - the same
+     - 5,527.3, 5,538.0, 5,538.6
+   * - both
+     - shift
+     - setup (registers)
+     - SS
+     - ``u_group_select.digit_6[11]``, ``digit_6[11]``, ``point_7[2]``
+     - ``u_group_select.point_7[7]``, ``point_7[8]``, ``u_path_lookup.access_pending``
+     - 9,194.3, 9,194.9, 9,199.1
+
+The worst hold paths of both modes are register-to-register paths in
+sign-off's reports too, so they need no second session. The own session
+reads the ECO revision's shift hold paths at 10.1 to 10.2 ps, with the
+freeze's 5 ps of uncertainty, against sign-off's 5.1 to 5.2 ps with 10 ps.
+
+Release run from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` then ran from a clean clone of 39e0579 with an empty
+``build/`` on 8 threads. The frozen stages completed, and the ECO's route in
+place stopped in its first pass, so ``make signoff`` ended with status 2 and
+ran no sign-off::
+
+    nets_to_route 175 (def_wires: 87 nets without wires, 87 nets with wires over 44 changed
+        cells and 1 nets with wire ends on scan pins released, 34713 nets held as fixed wiring)
+    [ERROR DRT-1231] Pin hash_b\[3\]$_DFF_P_/SE does not have access point
+
+The clone's layout is not the build folder's. Both runs agree through the tree
+step's reports (clock figures, scan order, hold cells) and the timing at
+global route, but their databases differ from the tree step on, and detailed
+routing began with 16,101 violations in one and 16,108 in the other. The tree
+step removed three unloaded hop buffers in the order of their database
+handles, which are memory addresses, and the order of removal decides the
+numbers of every object made afterwards. On the clone's base the ECO's rule
+named 175 nets, not 213, and one SE pin's frozen wire ended where the router
+could not reach it again, which the scan-pin rule of the specification
+(section ECO revision) does not catch.
+
+The clone's freeze revision was then signed off alone
+(``signoff run signoff/insch_ecmp.toml``, without ``--record``). Every check
+passed except ``record``, which compares with the committed figures of
+release 1.1 (power 133.18 mW, cell area 5,500 um2, wire length 288,020 um)::
+
+    figures: ... cell_area_um2=5361.1 ... power_mw=69.888 ... setup_slack_ns=0.025553 hold_slack_ns=0.006323
+    SIGNOFF FAIL insch_ecmp (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Commit a4cb4ba answers both causes. The ECO's route releases the held net of
+a pin on which the router stops with DRT-1231 and starts the pass again, at
+most three times, and the tree step removes the hop buffers in name order.
+Two tree steps of a4cb4ba on the clone's placement (whose database equals the
+build folder's) wrote byte-identical databases (MD5
+7a57807fff88954764d6a940483299f4), equal to the build-folder run's tree step,
+against a6a145cfd43492fdfaaa0a6b156d4d65 in the clone's run of 39e0579.
+
+DRC windows and merged check of the build-folder run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw and two further draws (``--seed 101`` and ``102``,
+each with its own ``--out``) all passed on both revisions of the build-folder
+run. The
+windows of each draw were read from its window files by
+``scripts/drc_windows.py``, which names a window by its column (0 to 17, west
+to east) and row (0 to 8, south to north) of 9.96 um. The draws took the same
+windows on both revisions::
+
+    default: 1,1 2,5 2,6 2,7 3,0 3,7 4,5 4,6 4,7 4,8 5,5 5,6 5,8 6,6 7,6 8,0 8,2 8,4 9,4
+             9,5 9,8 10,2 10,4 10,8 11,7 12,7 13,3 13,4 14,5 15,4 15,8 16,4 16,5 16,7 16,8 17,7
+    seed 101: 2,3 2,5 2,6 2,8 3,5 3,6 3,7 4,4 4,6 4,7 4,8 5,3 5,4 5,7 6,5 7,3 7,5 7,7 8,0
+             9,3 9,5 9,8 10,4 10,7 11,4 11,5 11,6 11,8 13,1 13,4 13,6 14,4 15,4 16,5 17,3 17,8
+    seed 102: 1,6 1,8 2,4 3,4 3,7 4,4 4,7 5,4 5,8 6,0 6,8 7,0 7,1 7,5 7,6 7,7 8,0 8,1 8,2
+             8,7 8,8 9,3 9,6 9,8 10,5 11,4 11,6 11,7 13,4 13,5 14,4 14,5 15,4 15,5 16,4 17,4
+    together: 75 of 162 windows, 46.3% of the die
+
+The merged check of the ECO's route left no marker on a routed net, so none
+between shapes of one routed net. It left 45 markers between held nets alone
+(28 end-of-line keep-out, 5 corner spacing, 5 metal spacing, 4 minimum width,
+3 end-of-line spacing, on M2, M3 and M5), every one within 40 nm of a line of
+the check's own 2 um grid, which cuts the frozen wires there. They lie in
+13 windows, of which the three draws checked ten (2,7 3,6 4,6 5,3 6,6 7,3 8,0
+9,3 16,4 16,8) and did not check three (3,8 6,3 8,3). Sign-off's routing
+check, which leaves such grid markers out, found no violation.
+
 Release 1.1 run
 ---------------
 

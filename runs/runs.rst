@@ -260,3 +260,33 @@ without fill, taps and macros.
      - not run
      - 5,333.7
      - Power record
+   * - release 1.2 code, make signoff in the build folder
+     - 32139aa (build folder), sign-off with the ECO goal of 39e0579
+     - both revisions to GDS and views, both sign-offs, own checks
+     - +27.3 (freeze), +27.3 (ECO), sign-off
+     - 0
+     - +6.3 (freeze), +5.1 (ECO), sign-off
+     - 0
+     - 0 router markers, 0 DRC, both SIGNOFF PASS, MAKE SIGNOFF PASS; 208 nets routed again
+     - 5,361.3 (freeze), 5,366.4 (ECO)
+     - Power record
+   * - release 1.2 release run, make signoff from a clean clone
+     - 39e0579
+     - frozen stages to GDS and views; ECO route stopped (DRT-1231)
+     - +25.6 (freeze, sign-off)
+     - 0
+     - +6.3 (freeze, sign-off)
+     - 0
+     - freeze: 0 router markers, 0 DRC, 27 checks passed, record failed (compared with release 1.1's figures)
+     - 5,361.1 (freeze)
+     - Release runs
+   * - tree step of a4cb4ba, twice, on the clone's placement
+     - a4cb4ba
+     - tree and hold repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - Release runs

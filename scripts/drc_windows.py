@@ -1,7 +1,8 @@
 # $PYTHON_EXE scripts/drc_windows.py DRC_FOLDER... [--die W H] [--point X Y]...
 # Sign-off's drc check clips the GDS to windows of a grid of 18 by 9 over the die and runs the deck
 # on each window file. A window is named here by its column and row, read from the clip box: the
-# layer with the narrowest extent in x gives the column and the one narrowest in y gives the row.
+# union of every layer whose shapes fit in one window and its halo. Where that union spans the
+# whole window, its lower left corner less the halo names the window, and otherwise its centre.
 
 import argparse
 import pathlib
@@ -11,33 +12,34 @@ import klayout.db as db
 
 COLUMNS = 18
 ROWS = 9
+HALO = 0.6
 
 
 def window_of(path, width, height):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    narrow_x = None
-    narrow_y = None
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    union = None
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() >= width - 1 and box.height() >= height - 1:
+        if box.width() > step_x + 2 * HALO + 0.1 or box.height() > step_y + 2 * HALO + 0.1:
             continue
-        if narrow_x is None or box.width() < narrow_x.width():
-            narrow_x = box
-        if narrow_y is None or box.height() < narrow_y.height():
-            narrow_y = box
-    if narrow_x is None:
+        union = box if union is None else union + box
+    if union is None:
         sys.exit(f"DRC WINDOWS FAIL: {path} holds no clipped shape")
-    step_x = width / COLUMNS
-    step_y = height / ROWS
-    column = int(narrow_x.center().x // step_x)
-    row = int(narrow_y.center().y // step_y)
-    if narrow_x.width() > 1.5 * step_x or narrow_y.height() > 1.5 * step_y:
-        sys.exit(f"DRC WINDOWS FAIL: {path} is wider than one window")
+    if union.width() > step_x + HALO:
+        column = round((union.left + HALO) / step_x)
+    else:
+        column = int(union.center().x // step_x)
+    if union.height() > step_y + HALO:
+        row = round((union.bottom + HALO) / step_y)
+    else:
+        row = int(union.center().y // step_y)
     return column, row
 
 

@@ -19,77 +19,96 @@ north edge, with fill in green.
 
 ## Release
 
-Release 1.1 is commit e261237. `make signoff` from a clean clone of that
-commit (`runs/release.rst`, section Release 1.1 run) gave `SIGNOFF PASS
-insch_ecmp` and `SIGNOFF PASS insch_ecmp_eco`, and every own check, the
-four-state check and the floorplan check of both databases passed
-(`MAKE SIGNOFF PASS`). `signoff run --release` then passed on both levels. Both
-revisions are signed off: the freeze revision `insch_ecmp` for chip
-integration and the ECO revision `insch_ecmp_eco` for tapeout. Later commits
-change only run records and documents. The ECO revision keeps every clock
-wire and every frozen wire that no edit needs, and routes 348 nets again by
-the rule of the specification (section ECO revision). Release 1.0 (commit
-bdab656) had routed every signal and clock net again. The block was planned
-at about 50,000 cells before synthesis. Built at the largest accepted
-`LABEL_DEPTH` of 16 it has 26,548 cells after synthesis and 35,850 placed
-cells with scan, tree, repair and taps, and nothing was added to reach a size.
+Release 1.1 is commit e261237, and it stays the release. `make signoff` from a
+clean clone of that commit (`runs/release.rst`, section Release 1.1 run) gave
+`SIGNOFF PASS insch_ecmp` and `SIGNOFF PASS insch_ecmp_eco`, every own check,
+the four-state check and the floorplan check of both databases passed (`MAKE
+SIGNOFF PASS`), and `signoff run --release` passed on both levels. The freeze
+revision `insch_ecmp` is for chip integration and the ECO revision
+`insch_ecmp_eco` for tapeout.
+
+Release 1.2 is built but not released. It gates the clock of every macro port
+by the port's registered enable, reorders the scan chains by clock leaf after
+the tree and repairs hold with a delay cell (RTL frozen at dc8c17d). A
+`make signoff` in the build folder with the flow of commit 32139aa and the
+goals of 39e0579 gave `SIGNOFF PASS` on both levels and `MAKE SIGNOFF PASS`,
+at 69.9 mW instead of 133.2 mW and with 3.2% of the cell area in hold cells
+instead of 6.0%. The release run from a clean clone of 39e0579 then stopped
+in the ECO's route with DRT-1231 on a held net, so no release 1.2 is declared
+(`runs/release.rst`, section Release 1.2 attempt). Its layout differs from the
+build folder's, because the tree step was not repeatable. Commit a4cb4ba
+releases such a net and routes again, and makes the tree step repeatable.
+
+The block was planned at about 50,000 cells before synthesis. Built at the
+largest accepted `LABEL_DEPTH` of 16, release 1.1 has 26,548 cells after
+synthesis and 35,850 placed cells, and the release 1.2 build 26,644 and
+33,166, with scan, tree, repair and taps. Nothing was added to reach a size.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run, commit e261237, unless
-another run is named. Figures that rest on the macro's typical-only view
+The release 1.1 figures come from its release run, commit e261237, and the
+release 1.2 figures from the build-folder run of the flow of 32139aa, which
+`runs/runs.rst` lists. Figures that rest on the macro's typical-only view
 (slack through macro pins, power, IR drop) are estimates, as the
 specification explains in section Sizes and margins. Slacks are the worst over
 both modes at SS, TT and FF.
 
-| Target | Specification | Freeze revision | ECO revision |
-|---|---|---|---|
-| Lookup rate | at least 1.2 per ns | 1.2005 per ns (bench `test=workload`) | same RTL |
-| Latency | at most 20 cycles, fixed | 16 cycles | same RTL |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | pass; 30 of 30 and 19 of 20; 100% lines and branches | same |
-| Outline | 2:1, 48% at the start, at most 16,071 um2 | 179.28 x 89.64 um (16,071 um2), 47.9% at floorplan | same |
-| Setup, func, SS, placed | within 5% of the period (-42 ps) | +66.6 ps, TNS 0 (trial placement, ca0bff7) | |
-| Setup, routed | 0 or more | +35.6 ps (estimate) | +35.7 ps (estimate) |
-| Hold, routed | 0 or more at 5 ps (freeze) and 10 ps (ECO) of uncertainty | +5.7 ps (estimate) | +4.6 ps (estimate) |
-| Data transition | 120 ps (freeze), 90 ps (ECO) | within the limit | within the limit |
-| Clock slew | 60 ps at every tree pin, corner and mode | pass (own check) | pass (own check) |
-| Static IR drop | 3% with 3 mW per macro | 0.99% (estimate) | 0.99% (estimate) |
-| Power | no target | 133.2 mW (estimate) | 133.2 mW (estimate) |
-| Hold buffers | at most 8% of cell area | 5.90% | 5.98% |
-| SLVT share | at most 35% of cells | 4.28% | 4.77% |
-| ECO gap | within 3% of cells | 142 of 1,075 | 0 of 1,077 |
-| Cells added or resized | at most 3% (ECO) | | 0.73% (76 added, 184 resized, SLVT twins included) |
-| Nets routed again | the rule's count, 351 (ECO) | | 348, no clock net |
-| Frozen | function, clock tree, macros, pins, placement | | equivalence and all seven items pass |
-| Scan | 16 chains of at most 500 flops, each shifts | 16 chains of 441 flops pass | pass |
-| Routing, LVS | no marker | pass | pass |
-| DRC | no marker | pass on 36 of 162 windows a run, and on two further draws | pass on 36 of 162 windows a run, and on two further draws |
+| Target | Specification | Release 1.1 freeze | Release 1.1 ECO | Release 1.2 build, freeze | Release 1.2 build, ECO |
+|---|---|---|---|---|---|
+| Lookup rate | at least 1.2 per ns | 1.2005 per ns | same RTL | 1.2005 per ns | same RTL |
+| Latency | at most 20 cycles, fixed | 16 cycles | same RTL | 16 cycles | same RTL |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | pass; 30 of 30 and 19 of 20; 100% | same | pass; 30 of 30 and 19 of 20; 100% | same |
+| Outline | 2:1, at most 16,071 um2 | 179.28 x 89.64 um | same | 179.28 x 89.64 um | same |
+| Setup, routed | 0 or more | +35.6 ps | +35.7 ps | +27.3 ps | +27.3 ps |
+| Hold, routed | 0 or more at 5 ps (freeze) and 10 ps (ECO) of uncertainty | +5.7 ps | +4.6 ps | +6.3 ps | +5.1 ps |
+| Data transition | 120 ps (freeze), 90 ps (ECO) | within the limit | within the limit | within the limit | within the limit |
+| Clock slew | 60 ps at every tree pin, corner and mode | pass (own check) | pass (own check) | pass (own check) | pass (own check) |
+| Macro lead (DR9) | at least 40 ps at FF | 47.6 ps (tree step) | frozen | 46.5 ps (tree step) | frozen |
+| Static IR drop | 3% with 3 mW per macro | 0.99% | 0.99% | 0.47% | 0.47% |
+| Power | release 1.2 goal at most 80 mW | 133.2 mW | 133.2 mW | 69.9 mW | 69.9 mW |
+| Hold cells | at most 8% of cell area; release 1.2 goals 1,700 (freeze) and 5.98% (ECO) | 4,453, 5.90% | 4,514, 5.98% | 1,633, 3.10% | 1,674, 3.18% |
+| SLVT share | at most 35% of cells | 4.28% | 4.77% | 5.14% | 5.57% |
+| ECO gap | within 3% of cells | 142 of 1,075 | 0 of 1,077 | 96 of 994 | 0 of 996 |
+| Cells added or resized | at most 3% (ECO) | | 0.73% (76 added, 184 resized) | | 0.58% (49 added, 145 resized) |
+| Nets routed again | the rule's count (ECO) | | 348 of 351 | | 208 of 213, no clock net |
+| Frozen | function, clock tree, macros, pins, placement | | all seven items pass | | all seven items pass |
+| Scan | 16 chains of at most 500 flops, each shifts | 16 chains of 441 pass | pass | 16 chains of 441 pass | pass |
+| Routing, LVS | no marker | pass | pass | pass | pass |
+| DRC | no marker | pass on 36 of 162 windows a run, and two further draws | same | pass on 36 of 162 windows, and two further draws | same |
 
 Sign-off's DRC check runs the deck on 36 of the die's 162 windows of 10 um in
-each run, and its rtl check rests 8 of 23,164 compare points on random cycles
-instead of a proof. Further draws of the DRC windows (`--seed`) are recorded
-in `runs/release.rst`. The macro clock lead (DR9, at least 40 ps at FF) was
-47.6 ps or more at the tree step of the first full pass, and the tree has not
-changed since.
+each run, and its rtl check rests some compare points on random cycles
+instead of a proof. The power record of both releases is `runs/power.rst`.
 
 ## Status
 
 Closed: the specification and interface documents, the reference model, the
 two Murphi models of the bucket loop, the proof of the no-reorder rule, the
-full RTL (frozen at commit 0070445, unchanged since), the self-checking
-testbench with mutants and coverage in CI, the constraints of both modes, the
-flow from synthesis to GDS with its closure stage, the ECO scripts in `eco/`
-with the route in place, and the hand-off views of both revisions, listed in
-`doc/integration.rst`, section Hand-off.
+full RTL (frozen at dc8c17d for release 1.2, with gated macro clocks), the
+self-checking testbench with mutants and coverage in CI, the constraints of
+both modes, the flow from synthesis to GDS with its closure stage, the ECO
+scripts in `eco/` with the route in place, the power record, and the hand-off
+views of both revisions, listed in `doc/integration.rst`, section Hand-off.
 
 Open:
 
+- Release 1.2 needs its release run: `make signoff` from a clean clone of one
+  commit, with the ECO goal on nets routed again taken on that flow's base.
+  The last clean-clone run stopped in the ECO route (DRT-1231).
+- The tree step of commits dc8c17d to 39e0579 is not exactly repeatable, since
+  it removed unloaded hop buffers in the order of their database handles.
+  Commit a4cb4ba removes them in name order. Two of its tree steps wrote the
+  same database as the build-folder run's, and no run of its whole flow has
+  finished.
 - Mutant 104 survives. It changes behaviour only for an AXI-illegal master.
 - The closure stage of the frozen flow keeps its route of the whole block.
-- The ECO route's design rule check of the merged database leaves markers
-  between shapes of one routed net to sign-off. Four such markers remain on
-  `net3230`, at a pair of V2 vias, and sign-off's routing check finds no
-  violation there. Its DRC check covers 36 of the 162 windows in each run.
+- The tree builder's clustering was not changed, so the skew between
+  neighbouring flops still costs flop-to-flop hold cells.
+- The own clock-slew check reads two channel-buffer inputs of the macro
+  trunk over 60 ps on placement estimates at the tree step (77.3 ps), as in
+  release 1.1. The routed layout passes it.
+- Register clock gating is left out, because the duties in `runs/power.rst`
+  (section Register enables) show no group worth a gate.
 
 ## Tools
 
@@ -110,17 +129,18 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
 | `make model` | the two Murphi models, outside CI (about six minutes) |
-| `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off (with `--record`) and the own checks of each, outside CI (130 minutes from a clean clone); its last line is MAKE SIGNOFF PASS only when both levels pass and every own check passes, and otherwise names what is open or failed |
+| `make signoff` | rebuilds to GDS and hand-off views of both revisions, then the whole sign-off (with `--record`) and the own checks of each, outside CI (about two hours from a clean clone); its last line is MAKE SIGNOFF PASS only when both levels pass and every own check passes, and otherwise names what is open or failed |
 | `make signoff-run` | the same sign-off and checks on the databases as built |
 | `make eco` | the ECO revision from the frozen routed database: SLVT twins and repair in both modes, the route in place of the nets that the rule names, SLVT step, buffer step with its own route in place, GDS (`ECO_IN_PLACE=0`: the route of every net, as in release 1.0) |
 | `make eco-views` | hand-off views of the ECO revision |
 | `make views` | hand-off views of the freeze revision: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode |
+| `make -f scripts/enable_duty/enable_duty.mk` | the register-enable duties on the workload run, for `scripts/power_record.py`, which prints the power record of a sign-off folder |
 | `make pin-order` | the pin order table of the integration notes (`doc/pin_order.rst`) from the routed DEF |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its scripts, inputs or settings changes. The flow runs on 8 threads, fixed
 in `flow/flow.mk`, because placement and routing results depend on the thread
-count. A `make` without settings therefore rebuilds exactly.
+count. From commit a4cb4ba on, the tree step is repeatable too (see Status).
 
 ## Layout of the repository
 
