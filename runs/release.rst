@@ -215,6 +215,30 @@ build folder's) wrote byte-identical databases (MD5
 7a57807fff88954764d6a940483299f4), equal to the build-folder run's tree step,
 against a6a145cfd43492fdfaaa0a6b156d4d65 in the clone's run of 39e0579.
 
+The ECO of a4cb4ba was then run on the clone's frozen database
+(``make eco -o build/flow/final.odb``), which is not a release run. It met
+the same stop and went on::
+
+    nets_to_route 175 (def_wires: 87 nets without wires, 87 nets with wires over 44 changed
+        cells and 1 nets with wire ends on scan pins released, 34713 nets held as fixed wiring)
+    route_nets: DRT-1231 on hash_b\[3\]$_DFF_P_/SE, net net8050 released
+    pass 1 routed 176, router 0 markers, def_wires: 0 markers on routed nets, 0 on one routed
+        net only and 86 between held nets left alone
+    (buffer step) pass 1 routed 4, router 0 markers, def_wires: 0 markers on routed nets
+
+All 86 markers between held nets lie within 40 nm of the check's 2 um grid
+lines, as in the build-folder run. Sign-off of this ECO revision (with
+``--record``, in the clone's folder) passed::
+
+    figures: ... cell_area_um2=5365.6 ... power_mw=69.914 ... setup_slack_ns=0.025536 hold_slack_ns=0.005178 ... eco_cells_pct=0.63322
+    SIGNOFF PASS insch_ecmp_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+It added 45 cells and resized 165 (0.63%), and routed 176 nets again, within
+the configuration's goal of 213 but against a count of 180 by the rule on this
+base (175, the released net and the buffer step's 4). The ECO revision of a
+mixed build is not a release, and it shows only that the two fixes of a4cb4ba
+carry the ECO through on the base where 39e0579 stopped.
+
 DRC windows and merged check of the build-folder run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

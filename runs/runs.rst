@@ -290,3 +290,13 @@ without fill, taps and macros.
      - not run
      - not recorded
      - Release runs
+   * - ECO of a4cb4ba on the frozen database of the clone run of 39e0579, ECO sign-off
+     - a4cb4ba (eco/) on the clone's final.odb
+     - ECO to GDS, ECO sign-off
+     - +25.5 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers, SIGNOFF PASS; DRT-1231 on one held net, released and routed; 176 nets routed again
+     - 5,365.6
+     - Release runs
