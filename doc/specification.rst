@@ -806,6 +806,10 @@ count that it gives is the goal on ``nets_rerouted``.
        V1 via on one of that pin's access points
      - The router rebuilds the net's connection to that pin and stops with
        DRT-1231.
+   * - The held net of a pin on which the first pass's router still stops
+       with DRT-1231, after which the pass starts again (at most three times)
+     - The rule above does not find every such wire end (``hash_b[3]`` SE in
+       the release 1.2 clone run).
 
 Clock nets are never routed again. Before the route, an added cell that lies
 under a clock net's M1 or M2 wire or lowest via moves to the nearest free sites

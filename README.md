@@ -37,7 +37,8 @@ instead of 6.0%. The release run from a clean clone of 39e0579 then stopped
 in the ECO's route with DRT-1231 on a held net, so no release 1.2 is declared
 (`runs/release.rst`, section Release 1.2 attempt). Its layout differs from the
 build folder's, because the tree step was not repeatable. Commit a4cb4ba
-releases such a net and routes again, and makes the tree step repeatable.
+releases such a net and routes again, and makes the tree step repeatable. Its
+ECO, run on the clone's frozen database, passed the ECO sign-off.
 
 The block was planned at about 50,000 cells before synthesis. Built at the
 largest accepted `LABEL_DEPTH` of 16, release 1.1 has 26,548 cells after
