@@ -236,8 +236,14 @@ lines, as in the build-folder run. Sign-off of this ECO revision (with
 It added 45 cells and resized 165 (0.63%), and routed 176 nets again, within
 the configuration's goal of 213 but against a count of 180 by the rule on this
 base (175, the released net and the buffer step's 4). The ECO revision of a
-mixed build is not a release, and it shows only that the two fixes of a4cb4ba
-carry the ECO through on the base where 39e0579 stopped.
+mixed build is not a release, and it shows only that the release of the stopped
+net carries the ECO through on the base where 39e0579 stopped.
+
+A release run of a4cb4ba from a clean clone was started as well. Its databases
+equalled the build-folder run's byte for byte at every stage up to the
+closure's edits (``6_cts`` to ``8_2_closure_func``, MD5 7a57807f..., ab486415...,
+d3a89591..., c1583a5a..., 6a24f033..., 33059879...), and it had not reached
+the ECO when these records were written, so it gives no verdict here.
 
 DRC windows and merged check of the build-folder run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,9 +98,9 @@ Open:
   The last clean-clone run stopped in the ECO route (DRT-1231).
 - The tree step of commits dc8c17d to 39e0579 is not exactly repeatable, since
   it removed unloaded hop buffers in the order of their database handles.
-  Commit a4cb4ba removes them in name order. Two of its tree steps wrote the
-  same database as the build-folder run's, and no run of its whole flow has
-  finished.
+  Commit a4cb4ba removes them in name order. A clean-clone run of it wrote
+  the build-folder run's databases byte for byte up to the closure's edits,
+  and had not finished when these records were written.
 - Mutant 104 survives. It changes behaviour only for an AXI-illegal master.
 - The closure stage of the frozen flow keeps its route of the whole block.
 - The tree builder's clustering was not changed, so the skew between
