@@ -1,7 +1,9 @@
 # tables of the hold buffer record from the dumps of hold_record.tcl
 import collections, math, re, statistics, sys
 
-folder = sys.argv[1] if len(sys.argv) > 1 else '/var/cache/helper_hold'
+if len(sys.argv) != 2:
+    sys.exit('usage: hold_record.py DUMP_FOLDER')
+folder = sys.argv[1]
 hold_name = re.compile(r'^hold\d+$')
 
 
