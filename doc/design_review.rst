@@ -197,7 +197,9 @@ the fix.
        macro trunks by the tree step, with the trunks moved earlier by the
        gate's delay and the macro branch in SLVT.
      - tree step's lead and clock slew at SS before routing
-       (``runs/power.rst``, section Release 1.2 tree step), ``make signoff``
+       (``runs/power.rst``, section Release 1.2 tree step), and the release
+       run's sign-off of both revisions (``runs/release.rst``, section
+       Release 1.2 run)
    * - P2
      - Every lookup enables one label bank, the group macro, one path macro
        and one bucket macro, and only bucket macros are written in traffic,
@@ -205,7 +207,8 @@ the fix.
        100 mW would pass with no saving at all.
      - moderate
      - The goal is 80 mW, and the duty of each enable is measured first.
-     - ``power_mw`` goal of both sign-off configurations, ``runs/power.rst``
+     - ``power_mw`` goal of both sign-off configurations (69.89 and 69.91 mW
+       in the release run), ``runs/power.rst``
    * - P3
      - The worst setup path ends at a sweep counter whose enable is high in
        about 15 of 16 cycles, the configuration and AXI staging registers
@@ -231,4 +234,6 @@ the fix.
        derived in the specification from the record before the run that
        tests them. The tapeout revision may not exceed the 5.98% of
        release 1.1, and the count of nets routed again is taken afresh.
-     - tree step's hold-buffer count, ``make signoff`` of both revisions
+     - tree step's hold-buffer count, and the release run of both revisions
+       (1,633 hold cells at freeze against 1,700; 3.18% at tapeout; 208 nets
+       routed again against the rule's 213)

@@ -162,10 +162,12 @@ again: the nets of the added cells and the signal nets whose frozen wires lay
 over them. Every clock wire and every other signal wire is the freeze
 revision's. The worst setup slack is +27.3 ps and the worst hold slack
 +5.1 ps, against +27.3 ps and +6.3 ps (at 5 ps of uncertainty) in the freeze
-revision. These figures are those of the release 1.2 build in the build
-folder (``runs/release.rst``, section Release 1.2 attempt). Release 1.1
-(commit e261237), with free-running macro clocks, remains the released block
-until a release run of release 1.2 passes.
+revision. These figures are those of the release run of release 1.2, commit
+ae80a1b (``runs/release.rst``, section Release 1.2 run), which is the released
+block. It replaces release 1.1 (commit e261237), whose macro clocks ran free:
+the ports, pin order, outline and macros are unchanged, and the views and
+SDCs of release 1.2 describe the gated tree, so an integrator of release 1.1
+takes the new views.
 
 The macro clocks are gated inside the block. Each of the 22 macro ports has
 its own clock gate, enabled by the port's registered enable and by

@@ -359,7 +359,8 @@ Release 1.2 tree step
 
 The gating and the margins were judged at the tree step of the build-folder
 run of commit 32139aa, before any route (``build/flow/reports/cts_clock.txt``,
-``cts_area.txt``, placement estimates).
+``cts_area.txt``, placement estimates). The release run of commit ae80a1b
+wrote the same tree-step database and the same three reports.
 
 .. list-table::
    :header-rows: 1
@@ -408,11 +409,11 @@ channel buffers and trunks are therefore SLVT, 51 cells in all.
 Release 1.2 results
 -------------------
 
-These figures come from the build-folder run of the release 1.2 flow
-(``runs/release.rst``, section Release 1.2 attempt), printed by
-``scripts/power_record.py`` from its sign-off folders. The freeze revision of
-the release run from a clean clone gave the same power, 69.888 mW. The workload, mode
-(``func``) and corner (TT) are those of release 1.1.
+These figures come from the release run of release 1.2, commit ae80a1b
+(``runs/release.rst``, section Release 1.2 run), printed by
+``scripts/power_record.py`` from its sign-off folders. The build-folder run
+(section Release 1.2 attempt) printed the same record, line for line. The
+workload, mode (``func``) and corner (TT) are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -1,41 +1,61 @@
 Release runs
 ============
 
-Release 1.2 attempt
--------------------
+Release 1.2 run
+---------------
 
-Release 1.2 gates the macro clocks, reorders the scan chains by clock leaf and
-repairs hold with a delay cell (``runs/power.rst``). It was built twice. The
-build-folder run passed sign-off on both levels, and the release run from a
-clean clone stopped in the ECO's route, so no release 1.2 is declared.
+Release 1.2 is commit ae80a1b. ``make signoff`` ran once from a clean clone of
+it, with an empty ``build/``, on 8 threads, and took 133 minutes (frozen stages
+to ``8_final`` 3,823 s, ECO 2,263 s, then the views, both sign-offs and the own
+checks). It rebuilt both revisions to GDS and their hand-off views, ran
+``signoff`` on both with ``--record``, and ran the own checks on both, the
+four-state check and the floorplan check of both databases. The figures that
+``--record`` wrote to ``runs/signoff.csv`` were committed as 4ed26a4, and
+``signoff run ... --release`` then ran on both levels in the clone's folder
+(``-j 4``, each with its own ``--out``). Commits after ae80a1b change only
+run records and documents.
 
-Build-folder run
-~~~~~~~~~~~~~~~~
+The command's summary lines, from ``make signoff`` and from the release
+runs::
 
-``make signoff`` ran in the build folder on 8 threads with the flow of commit
-32139aa. Its ECO sign-off read the configuration of 39e0579, whose goal on
-nets routed again (213) was counted by the rule on this run's base before the
-route. The flow took 93 minutes from the tree step to the ECO's views (the
-placement of the same netlist was kept from a first run, stopped after its
-tree step), and sign-off with the own checks 30 minutes::
-
-    SIGNOFF PASS insch_ecmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     slvt: 1705 of 33166 cells, 5.14% (limit 35%) pass
     hold buffers: 1633 named ^hold[0-9]+$, 166.5 um2, 3.10% of cell area (limit 8%) pass
     hold buffer goal: 1633 of at most 1700 pass
+    ECO gap 96 against a budget of 994 (3% of 33166 standard cells)
+    slvt: 1851 of 33215 cells, 5.57% (limit 35%) pass
     hold buffers: 1674 named ^hold[0-9]+$, 170.6 um2, 3.18% of cell area (limit 8%) pass
     hold buffer goal: 3.18% of cell area, at most 5.98% pass
-    ECO gap 96 against a budget of 994 (3% of 33166 standard cells)
     CLOCK SLEW PASS: func shift at ss ff tt
     SCAN SHIFT PASS: 16 chains, 7056 flops
     MAKE SIGNOFF PASS
+    signoff run signoff/insch_ecmp.toml --release:     SIGNOFF PASS insch_ecmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/insch_ecmp_eco.toml --release: SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-.. image:: release_1_2_build.png
+Lock is not applicable in the clone's folder, which has no locked files beside
+it; the lock check of the repository passes in CI. The release runs' record
+check passed against the committed figures of 4ed26a4. The goals of the ECO
+configuration passed: ``power_mw`` 69.912 (at most 80), ``nets_rerouted`` 208
+(at most 213, the rule's count on this base before the route) and
+``eco_cells_pct`` 0.58494 (at most 3).
+
+The run repeated the build-folder run of section Release 1.2 attempt. Its
+databases equal that run's byte for byte from placement to the ECO
+(``5_place.odb`` MD5 112254ec..., ``6_cts`` 7a57807f..., ``7_route``
+c1583a5a..., ``8_closure`` and ``final`` 67d05de0..., ``eco.odb`` 9ae2a942...),
+and so do ``final.def`` (811e68a8446d7d70e9aaff6ec63ee747) and ``eco.def``
+(74322a1fe5a1c581cd3abb10924d9edc). Only ``7_1_global.odb`` differed in its
+bytes (1993b7c6... against d3a89591...), while the DEF written from both was
+identical and the route that followed was the same; the GDS files differ in
+their time stamps. The ECO's rule named 213 nets on this base, which is the
+configuration's goal, and the route needed no release of a held net.
+
+.. image:: release_1_2_eco.png
    :width: 600
 
-The picture shows the freeze revision of this run (``flow/picture.py`` on
-``final.def``, MD5 811e68a8446d7d70e9aaff6ec63ee747).
+The picture shows the ECO revision of the release run (``flow/picture.py`` on
+``eco.def``): the freeze revision's placement with 49 added cells.
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +67,15 @@ The picture shows the freeze revision of this run (``flow/picture.py`` on
    * - setup slack (ns)
      - 0.027329
      - 0.027329
-   * - hold slack (ns)
+   * - hold slack (ns), 5 ps (freeze) and 10 ps (ECO) of uncertainty
      - 0.006304
      - 0.005100
    * - power (mW, estimate, goal at most 80)
      - 69.89
      - 69.91
+   * - leakage (mW)
+     - 1.48
+     - 1.48
    * - IR drop (estimate)
      - 0.47% (3.3 mV)
      - 0.47% (3.3 mV)
@@ -62,14 +85,20 @@ The picture shows the freeze revision of this run (``flow/picture.py`` on
    * - placed cells
      - 33,166
      - 33,215
+   * - hold cells (goal)
+     - 1,633, 3.10% of cell area (at most 1,700)
+     - 1,674, 3.18% (at most 5.98%)
    * - cells added, resized (SLVT twins included)
      -
      - 49, 145 (0.58%)
    * - nets routed again (goal of the rule: 213)
      -
      - 208
+   * - wire length (um)
+     - 270,551
+     - 270,630
 
-Worst paths of both revisions, from sign-off's timing reports
+Worst paths of both revisions, from sign-off's timing reports of the release run
 (``scripts/worst_paths.py``). In shift mode, sign-off's worst setup paths all
 start at input ports, so the register-to-register paths come from
 ``scripts/register_paths.tcl`` on the same databases and sign-off's
@@ -176,8 +205,121 @@ sign-off's reports too, so they need no second session. The own session
 reads the ECO revision's shift hold paths at 10.1 to 10.2 ps, with the
 freeze's 5 ps of uncertainty, against sign-off's 5.1 to 5.2 ps with 10 ps.
 
-Release run from a clean clone
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+DRC windows and merged check of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw in ``make signoff`` and four further draws of the
+ECO revision (``signoff run signoff/insch_ecmp_eco.toml --only drc --seed N``
+for N = 101, 102, 103 and 105, each with its own ``--out``) all passed (``3 of 3 items passed``, 1,341 to 1,437 s each at ``-j 1``). The
+freeze revision's further draws with the same seeds passed too (686 to 729 s each at ``-j 2``), and took the same windows as the ECO revision's. The windows
+of each draw were read from its window files by ``scripts/drc_windows.py``
+(column 0 to 17 west to east, row 0 to 8 south to north, of 9.96 um)::
+
+    default:  1,1 2,5 2,6 2,7 3,0 3,7 4,5 4,6 4,7 4,8 5,5 5,6 5,8 6,6 7,6 8,0 8,2 8,4 9,4
+              9,5 9,8 10,2 10,4 10,8 11,7 12,7 13,3 13,4 14,5 15,4 15,8 16,4 16,5 16,7 16,8 17,7
+    seed 101: 2,3 2,5 2,6 2,8 3,5 3,6 3,7 4,4 4,6 4,7 4,8 5,3 5,4 5,7 6,5 7,3 7,5 7,7 8,0
+              9,3 9,5 9,8 10,4 10,7 11,4 11,5 11,6 11,8 13,1 13,4 13,6 14,4 15,4 16,5 17,3 17,8
+    seed 102: 1,6 1,8 2,4 3,4 3,7 4,4 4,7 5,4 5,8 6,0 6,8 7,0 7,1 7,5 7,6 7,7 8,0 8,1 8,2
+              8,7 8,8 9,3 9,6 9,8 10,5 11,4 11,6 11,7 13,4 13,5 14,4 14,5 15,4 15,5 16,4 17,4
+    seed 103: 2,6 2,7 3,5 3,7 4,5 4,6 4,7 4,8 5,4 5,5 5,6 5,7 5,8 6,3 6,7 6,8 7,1 7,2 7,3
+              8,2 8,3 8,4 8,6 8,8 10,4 10,7 10,8 11,5 11,6 12,6 13,4 13,6 14,6 16,4 16,8 17,7
+    seed 105: 1,5 2,5 2,6 2,7 3,5 3,7 3,8 4,2 4,6 5,3 5,6 5,8 6,6 6,7 7,0 7,3 7,7 8,0 8,3
+              8,7 9,4 9,6 10,4 10,5 10,7 11,5 12,4 12,5 13,5 14,4 15,4 15,5 16,5 16,7 16,8 17,7
+    together: 87 of 162 windows, 53.7% of the die; 75 windows were checked by no draw
+
+Seeds 103 and 105 were added because the build-folder run's three draws left
+three windows with markers of the merged check unchecked (3,8 6,3 8,3). They
+were picked from three probe draws (seeds 103 to 105) on the build folder's ECO
+revision, which were stopped once their window files were written and judged
+nothing. A draw's windows followed from its seed in every run: seeds 101 and
+102 took the same windows here as in the build-folder run, and seeds 103 and
+105 the same as in the probes.
+
+The ECO's merged check (``build/flow/eco_route/pass2/check.rpt``, the same
+file as the build-folder run's) left no marker on a routed net and 45 markers
+between held nets, each within 40 nm of a line of the check's own 2 um grid,
+which cuts the frozen wires there. The buffer step routed no net. The 45
+markers lie in 13 windows (2,7 3,6 3,8 4,6 5,3 6,3 6,6 7,3 8,0 8,3 9,3 16,4
+16,8), and every one of them was checked by a recorded draw: ``drc_windows.py
+... --point X Y`` on each marker's centre reads ``checked`` for all 45.
+Sign-off's routing check, which leaves such grid markers out, found no
+violation.
+
+Release 1.2 attempt
+-------------------
+
+Release 1.2 gates the macro clocks, reorders the scan chains by clock leaf and
+repairs hold with a delay cell (``runs/power.rst``). Before the release run of
+section Release 1.2 run, it was built twice. The build-folder run passed
+sign-off on both levels, and the release run from a clean clone of 39e0579
+stopped in the ECO's route, so no release was declared from either.
+
+Build-folder run
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in the build folder on 8 threads with the flow of commit
+32139aa. Its ECO sign-off read the configuration of 39e0579, whose goal on
+nets routed again (213) was counted by the rule on this run's base before the
+route. The flow took 93 minutes from the tree step to the ECO's views (the
+placement of the same netlist was kept from a first run, stopped after its
+tree step), and sign-off with the own checks 30 minutes::
+
+    SIGNOFF PASS insch_ecmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    slvt: 1705 of 33166 cells, 5.14% (limit 35%) pass
+    hold buffers: 1633 named ^hold[0-9]+$, 166.5 um2, 3.10% of cell area (limit 8%) pass
+    hold buffer goal: 1633 of at most 1700 pass
+    hold buffers: 1674 named ^hold[0-9]+$, 170.6 um2, 3.18% of cell area (limit 8%) pass
+    hold buffer goal: 3.18% of cell area, at most 5.98% pass
+    ECO gap 96 against a budget of 994 (3% of 33166 standard cells)
+    CLOCK SLEW PASS: func shift at ss ff tt
+    SCAN SHIFT PASS: 16 chains, 7056 flops
+    MAKE SIGNOFF PASS
+
+.. image:: release_1_2_build.png
+   :width: 600
+
+The picture shows the freeze revision of this run (``flow/picture.py`` on
+``final.def``, MD5 811e68a8446d7d70e9aaff6ec63ee747).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``insch_ecmp``
+     - ``insch_ecmp_eco``
+   * - setup slack (ns)
+     - 0.027329
+     - 0.027329
+   * - hold slack (ns)
+     - 0.006304
+     - 0.005100
+   * - power (mW, estimate, goal at most 80)
+     - 69.89
+     - 69.91
+   * - IR drop (estimate)
+     - 0.47% (3.3 mV)
+     - 0.47% (3.3 mV)
+   * - standard-cell area (um2)
+     - 5,361.3
+     - 5,366.4
+   * - placed cells
+     - 33,166
+     - 33,215
+   * - cells added, resized (SLVT twins included)
+     -
+     - 49, 145 (0.58%)
+   * - nets routed again (goal of the rule: 213)
+     -
+     - 208
+
+The worst paths of this run, from sign-off's timing reports and from
+``scripts/register_paths.tcl``, are those of the release run (section
+Release 1.2 run), path for path and to 0.1 ps.
+
+Release run from a clean clone of 39e0579
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` then ran from a clean clone of 39e0579 with an empty
 ``build/`` on 8 threads. The frozen stages completed, and the ECO's route in
@@ -242,8 +384,9 @@ net carries the ECO through on the base where 39e0579 stopped.
 A release run of a4cb4ba from a clean clone was started as well. Its databases
 equalled the build-folder run's byte for byte at every stage up to the
 closure's edits (``6_cts`` to ``8_2_closure_func``, MD5 7a57807f..., ab486415...,
-d3a89591..., c1583a5a..., 6a24f033..., 33059879...), and it had not reached
-the ECO when these records were written, so it gives no verdict here.
+d3a89591..., c1583a5a..., 6a24f033..., 33059879...). It was stopped
+in the closure's route, before the ECO, so it gave no verdict. The release run
+of section Release 1.2 run took its place.
 
 DRC windows and merged check of the build-folder run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

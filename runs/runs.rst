@@ -154,7 +154,6 @@ without fill, taps and macros.
      - not timed
      - not timed
      - not timed
-     - not timed
      - edit guides
      - 382, 177, 121 (B); 382, 189 (C); 212 (D) markers on routed nets
      - not recorded
@@ -162,7 +161,6 @@ without fill, taps and macros.
    * - ECO in place, variant D through make
      - 0983930 (make eco ECO_IN_PLACE=1 in a clean clone)
      - route of the changed nets, stopped in pass 4
-     - not timed
      - not timed
      - not timed
      - not timed
@@ -299,4 +297,14 @@ without fill, taps and macros.
      - 0
      - 0 router markers, SIGNOFF PASS; DRT-1231 on one held net, released and routed; 176 nets routed again
      - 5,365.6
+     - Release runs
+   * - release 1.2 release run, make signoff from a clean clone, then --release on both levels
+     - ae80a1b
+     - both revisions to GDS and views, both sign-offs, own checks, release runs
+     - +27.3 (freeze), +27.3 (ECO), sign-off
+     - 0
+     - +6.3 (freeze), +5.1 (ECO), sign-off
+     - 0
+     - 0 router markers, 0 DRC on five draws of the ECO revision, both SIGNOFF PASS, MAKE SIGNOFF PASS; 208 nets routed again (goal 213)
+     - 5,361.3 (freeze), 5,366.4 (ECO)
      - Release runs

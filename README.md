@@ -10,51 +10,48 @@ flows. Tables load over AXI4-Lite at half the core clock. The block is flat,
 so `insch_ecmp` is its only level, in ASAP7 at 1.2 GHz with eleven
 fakeregfile_128x64 macros.
 
-![routed layout](runs/closure.png)
+![routed layout](runs/release_1_2_build.png)
 
-The picture shows the routed block of the freeze revision: the macro row along the south
-edge in lookup order (label banks, group, path, bucket banks), the control
-logic in the gap, and the hash and lookup logic under the header pins of the
-north edge, with fill in green.
+The picture shows the routed freeze revision of release 1.2 (its `final.def`
+is the release run's, MD5 811e68a8446d7d70e9aaff6ec63ee747): the macro row
+along the south edge in lookup order (label banks, group, path, bucket
+banks), the control logic in the gap, and the hash and lookup logic under the
+header pins of the north edge, with fill in green.
 
 ## Release
 
-Release 1.1 is commit e261237, and it stays the release. `make signoff` from a
-clean clone of that commit (`runs/release.rst`, section Release 1.1 run) gave
+Release 1.2 is commit ae80a1b, and it is the release. `make signoff` from a
+clean clone of that commit (`runs/release.rst`, section Release 1.2 run) gave
 `SIGNOFF PASS insch_ecmp` and `SIGNOFF PASS insch_ecmp_eco`, every own check,
 the four-state check and the floorplan check of both databases passed (`MAKE
 SIGNOFF PASS`), and `signoff run --release` passed on both levels. The freeze
 revision `insch_ecmp` is for chip integration and the ECO revision
 `insch_ecmp_eco` for tapeout.
 
-Release 1.2 is built but not released. It gates the clock of every macro port
-by the port's registered enable, reorders the scan chains by clock leaf after
-the tree and repairs hold with a delay cell (RTL frozen at dc8c17d). A
-`make signoff` in the build folder with the flow of commit 32139aa and the
-goals of 39e0579 gave `SIGNOFF PASS` on both levels and `MAKE SIGNOFF PASS`,
-at 69.9 mW instead of 133.2 mW and with 3.2% of the cell area in hold cells
-instead of 6.0%. The release run from a clean clone of 39e0579 then stopped
-in the ECO's route with DRT-1231 on a held net, so no release 1.2 is declared
-(`runs/release.rst`, section Release 1.2 attempt). Its layout differs from the
-build folder's, because the tree step was not repeatable. Commit a4cb4ba
-releases such a net and routes again, and makes the tree step repeatable. Its
-ECO, run on the clone's frozen database, passed the ECO sign-off.
+Release 1.2 gates the clock of every macro port by the port's registered
+enable, with `scan_en` as test enable (RTL frozen at dc8c17d), reorders the
+scan chains by clock leaf after the tree and repairs hold with a delay cell.
+Against release 1.1 (commit e261237, `runs/release.rst`, section Release 1.1
+run), its power on the sign-off workload falls from 133.2 mW to 69.9 mW and
+its hold cells from 6.0% to 3.2% of the cell area at tapeout, and every
+target of the specification is still met. Its databases equal those of the
+earlier build-folder run byte for byte (section Release 1.2 attempt).
 
 The block was planned at about 50,000 cells before synthesis. Built at the
 largest accepted `LABEL_DEPTH` of 16, release 1.1 has 26,548 cells after
-synthesis and 35,850 placed cells, and the release 1.2 build 26,644 and
+synthesis and 35,850 placed cells, and release 1.2 has 26,644 and
 33,166, with scan, tree, repair and taps. Nothing was added to reach a size.
 
 ## Targets and results
 
 The release 1.1 figures come from its release run, commit e261237, and the
-release 1.2 figures from the build-folder run of the flow of 32139aa, which
+release 1.2 figures from its release run, commit ae80a1b, which
 `runs/runs.rst` lists. Figures that rest on the macro's typical-only view
 (slack through macro pins, power, IR drop) are estimates, as the
 specification explains in section Sizes and margins. Slacks are the worst over
 both modes at SS, TT and FF.
 
-| Target | Specification | Release 1.1 freeze | Release 1.1 ECO | Release 1.2 build, freeze | Release 1.2 build, ECO |
+| Target | Specification | Release 1.1 freeze | Release 1.1 ECO | Release 1.2 freeze | Release 1.2 ECO |
 |---|---|---|---|---|---|
 | Lookup rate | at least 1.2 per ns | 1.2005 per ns | same RTL | 1.2005 per ns | same RTL |
 | Latency | at most 20 cycles, fixed | 16 cycles | same RTL | 16 cycles | same RTL |
@@ -75,7 +72,7 @@ both modes at SS, TT and FF.
 | Frozen | function, clock tree, macros, pins, placement | | all seven items pass | | all seven items pass |
 | Scan | 16 chains of at most 500 flops, each shifts | 16 chains of 441 pass | pass | 16 chains of 441 pass | pass |
 | Routing, LVS | no marker | pass | pass | pass | pass |
-| DRC | no marker | pass on 36 of 162 windows a run, and two further draws | same | pass on 36 of 162 windows, and two further draws | same |
+| DRC | no marker | pass on 36 of 162 windows a run, and two further draws | same | pass on 36 of 162 windows, and four further draws; 87 of 162 windows together | pass on 36 of 162 windows, and four further draws; 87 of 162 windows together |
 
 Sign-off's DRC check runs the deck on 36 of the die's 162 windows of 10 um in
 each run, and its rtl check rests some compare points on random cycles
@@ -93,14 +90,6 @@ views of both revisions, listed in `doc/integration.rst`, section Hand-off.
 
 Open:
 
-- Release 1.2 needs its release run: `make signoff` from a clean clone of one
-  commit, with the ECO goal on nets routed again taken on that flow's base.
-  The last clean-clone run stopped in the ECO route (DRT-1231).
-- The tree step of commits dc8c17d to 39e0579 is not exactly repeatable, since
-  it removed unloaded hop buffers in the order of their database handles.
-  Commit a4cb4ba removes them in name order. A clean-clone run of it wrote
-  the build-folder run's databases byte for byte up to the closure's edits,
-  and had not finished when these records were written.
 - Mutant 104 survives. It changes behaviour only for an AXI-illegal master.
 - The closure stage of the frozen flow keeps its route of the whole block.
 - The tree builder's clustering was not changed, so the skew between
@@ -110,6 +99,10 @@ Open:
   release 1.1. The routed layout passes it.
 - Register clock gating is left out, because the duties in `runs/power.rst`
   (section Register enables) show no group worth a gate.
+- Sign-off's DRC check runs the deck on 36 of the 162 windows in each run.
+  The five draws of the release's ECO revision cover 87 windows (53.7%),
+  among them every window with a marker of the ECO's merged check; the
+  other 75 windows were not checked by the deck in this release.
 
 ## Tools
 
@@ -141,7 +134,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of its scripts, inputs or settings changes. The flow runs on 8 threads, fixed
 in `flow/flow.mk`, because placement and routing results depend on the thread
-count. From commit a4cb4ba on, the tree step is repeatable too (see Status).
+count. From commit a4cb4ba on, the tree step is repeatable too: it removes
+unloaded hop buffers in name order.
 
 ## Layout of the repository
 
