@@ -185,6 +185,7 @@ set macro_lead 90.0
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set channel_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_reach 65.0
 set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set clock_x [expr {double([$pin_box xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
@@ -268,7 +269,35 @@ dict for {side buffers} $sides {
     set x [expr {$clock_x + ($side eq "west" ? -4.0 : 4.0)}]
     set y [expr {$core_bottom + 1.0}]
     set trunk [clock_buffer $trunk_master macro_trunk_clkbuf_$side $x $y]
-    foreach buffer $buffers { [$buffer findITerm A] connect [[$trunk findITerm Y] getNet] }
+
+    # repeater for the far channels
+    # One trunk net along 79 um of the row gave 77 ps of transition at its far channel buffers on
+    # the tree step's estimates. Where a side's channels reach further than the limit, those beyond
+    # half its reach hang on a repeater beside the nearest of them.
+    set reach 0.0
+    foreach buffer $buffers {
+        set reach [expr {max($reach, abs(double([lindex [$buffer getLocation] 0]) / $dbu - $x))}]
+    }
+    set near {}
+    set far {}
+    foreach buffer $buffers {
+        set distance [expr {abs(double([lindex [$buffer getLocation] 0]) / $dbu - $x)}]
+        if {$reach > $trunk_reach && $distance > $reach / 2} {
+            lappend far [list $buffer $distance]
+        } else {
+            lappend near $buffer
+        }
+    }
+    foreach buffer $near { [$buffer findITerm A] connect [[$trunk findITerm Y] getNet] }
+    if {[llength $far]} {
+        set first [lindex [lsort -real -index 1 $far] 0 0]
+        set repeater_x [expr {double([lindex [$first getLocation] 0]) / $dbu + ($side eq "west" ? 3.0 : -3.0)}]
+        set repeater [clock_buffer $trunk_master macro_repeater_clkbuf_$side $repeater_x $y]
+        [$repeater findITerm A] connect [[$trunk findITerm Y] getNet]
+        foreach item $far { [[lindex $item 0] findITerm A] connect [[$repeater findITerm Y] getNet] }
+        puts [format "cts: %s trunk reaches %.1f um, %d channels on a repeater at %.1f um" \
+            $side $reach [llength $far] $repeater_x]
+    }
     set input [$trunk findITerm A]
     hang [list $input] [list $x $y] [expr {$core_mean / 2}]
     timing_update

@@ -44,6 +44,12 @@ PLACE_DENSITY = 0.62
 SCAN_CHAINS = 16
 SCAN_CHAIN_LIMIT = 500
 
+# spare clusters (specification, section Spare cells)
+SPARE_CLUSTERS = 24
+SPARE_PATCH_CLUSTERS = 4
+SPARE_TILE_UM = 20
+SPARE_PATCH_OFFSET_UM = 6
+
 FLOW_ENV = \
     FLOW_BUILD=$(FLOW_BUILD) \
     FLOW_PLATFORM=$(FLOW_PLATFORM) \
@@ -54,7 +60,11 @@ FLOW_ENV = \
     CORE_ROWS=$(CORE_ROWS) \
     PLACE_DENSITY=$(PLACE_DENSITY) \
     SCAN_CHAINS=$(SCAN_CHAINS) \
-    SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT)
+    SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) \
+    SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
+    SPARE_PATCH_CLUSTERS=$(SPARE_PATCH_CLUSTERS) \
+    SPARE_TILE_UM=$(SPARE_TILE_UM) \
+    SPARE_PATCH_OFFSET_UM=$(SPARE_PATCH_OFFSET_UM)
 
 SYNTH_ENV = \
     FLOW_BUILD=$(FLOW_BUILD) \
@@ -106,7 +116,7 @@ $(eval $(call flow_signature,macros,flow/macros.tcl,$(FLOW_ENV)))
 $(eval $(call flow_signature,pins,flow/pins.tcl,$(FLOW_ENV)))
 $(eval $(call flow_signature,scan,flow/scan.tcl,$(FLOW_ENV)))
 $(eval $(call flow_signature,pdn,flow/pdn.tcl,$(FLOW_ENV)))
-$(eval $(call flow_signature,place,flow/place.tcl flow/chains.tcl flow/libraries.tcl $(SDC_FUNC),$(FLOW_ENV)))
+$(eval $(call flow_signature,place,flow/place.tcl flow/spares.tcl flow/chains.tcl flow/libraries.tcl $(SDC_FUNC),$(FLOW_ENV)))
 
 $(FLOW_BUILD)/lib/%.lib: $(NLDM)/%.lib.gz
 	@mkdir -p $(@D)

@@ -14,6 +14,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $build/5_1_global.odb
 
+source flow/spares.tcl
+
 # scan chains
 source flow/chains.tcl
 write_db $build/5_2_chains.odb
