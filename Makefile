@@ -5,25 +5,31 @@ export FLOW_HOME
 
 SIGNOFF_CONFIG = signoff/insch_ecmp.toml
 SIGNOFF_ECO_CONFIG = signoff/insch_ecmp_eco.toml
+SIGNOFF_MECO_CONFIG = signoff/insch_ecmp_meco.toml
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
+include eco/meco.mk
 include model/model.mk
 include scripts/signoff.mk
 
 .DEFAULT_GOAL := test
 
-.PHONY: test ci function early check-floorplan check-floorplan-fault xcheck xcheck-fault formal signoff
+.PHONY: test ci function function-meco early check-floorplan check-floorplan-fault xcheck xcheck-fault formal signoff
 
 # continuous integration
 test: ci
 
-ci: function xcheck-fault place early check-floorplan check-floorplan-fault
+ci: function function-meco xcheck-fault place early check-floorplan check-floorplan-fault
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# the metal revision's bench, mutants and coverage on the patched copies
+function-meco: meco-source
+	signoff run $(SIGNOFF_MECO_CONFIG) -j $(SIGNOFF_THREADS) --only design,bench,mutants,coverage --out build/signoff/function_meco
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early
@@ -61,10 +67,10 @@ formal:
 	$(MAKE) -C formal all faults
 
 # whole sign-off, outside continuous integration: rebuilds to GDS, then the command and the
-# project's own checks on both revisions
+# project's own checks on the three revisions
 # The summary says PASS only when each level's verdict is SIGNOFF PASS and every own check passes,
 # and otherwise names each level that is open or failed and each check that failed.
-signoff: final views eco eco-views
+signoff: final views eco eco-views meco
 	@$(MAKE) --no-print-directory signoff-run
 
 # hold buffer goals (specification, section Hold margins)
@@ -76,7 +82,7 @@ HOLD_GOAL_ECO_PCT = 5.98
 signoff-run:
 	@mkdir -p build/signoff; \
 	open=""; failed=""; \
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_MECO_CONFIG); do \
 	    level=$$(basename $$config .toml); \
 	    signoff run $$config -j $(SIGNOFF_THREADS) --record 2>&1 | tee build/signoff/$$level.log; \
 	    verdict=$$(grep "^SIGNOFF " build/signoff/$$level.log | tail -n 1); \
@@ -90,8 +96,10 @@ signoff-run:
 	    || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/eco.odb CHECK_HOLD_GOAL_PCT=$(HOLD_GOAL_ECO_PCT) \
 	    || failed="$$failed own-checks-eco"; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_BUILD)/meco.odb CHECK_HOLD_GOAL_PCT=$(HOLD_GOAL_ECO_PCT) \
+	    || failed="$$failed own-checks-meco"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	for db in final eco; do \
+	for db in final eco meco; do \
 	    CHECK_DB=$(FLOW_BUILD)/$$db.odb CHECK_MAX_UTIL=75 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || failed="$$failed floorplan-$$db"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed$${open:+; open:$$open}"; exit 1; fi; \

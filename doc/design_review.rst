@@ -7,9 +7,10 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case and is fixed in the
 specification. Rows R1 to R4 come from a second check of the same kind, and
 rows P1 to P5 from a check of the plan for release 1.2 (gated macro clocks,
-register gating, hold margin and leakage). The last column names the bench
-run (by its ``+test`` plusarg), model, proof task or run record that covers
-the fix.
+register gating, hold margin and leakage), and rows M1 to M5 from a check of
+the plan for release 1.3 (spare cells and a metal-only change of function).
+The last column names the bench run (by its ``+test`` plusarg), model, proof
+task or run record that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,60 @@ the fix.
      - tree step's hold-buffer count, and the release run of both revisions
        (1,633 hold cells at freeze against 1,700; 3.18% at tapeout; 208 nets
        routed again against the rule's 213)
+   * - M1
+     - The first change planned for the metal revision, SCTP in key types 3
+       and 5, repeats the protocol test at each of the 16 bottom-of-stack
+       offsets in cycle 2 of the key builder, and IPv4 also needs IHL and
+       the fragment bits there. That is about 300 to 600 gates against
+       about 160 spare NAND, NOR, AOI and OAI gates at 1.5% of the cells.
+     - serious
+     - The change is the discard route (next-hop index 0 gives drop reason
+       7), decided in result assembly from registered fields. The patch is
+       tried on the release 1.2 netlist first, and the spare mix covers it
+       twice near its place.
+     - trial patch, 26 gates and a buffer (``runs/meco.rst``, section Trial
+       patch), and the metal revision's sign-off
+   * - M2
+     - A metal revision can add, move or resize no cell, so a tapped net
+       pushed over 90 ps by a spare's pin and wire, or a slow chain of small
+       spares, has no remedy, with +27.3 ps of setup and +5.1 ps of hold
+       left in release 1.2.
+     - serious
+     - The patch sits in cycle 15, whose inputs are registered fields with
+       few loads. Clusters carry two buffers of different drive and two
+       delay cells, and the patch is timed on the tapeout database's routed
+       parasitics before the base is built.
+     - trial timing (``runs/meco.rst``, section Trial timing: 95.3 ps on
+       ``not_send`` without a buffer, 52.6 ps with one), and sign-off's slack
+       and slew on the metal revision
+   * - M3
+     - The route in place could not reach spare pins under held wires,
+       since other nets' M1 and M2 wires and clock wires can cover them, and
+       the metal revision moves no cell and routes no clock net again.
+     - serious
+     - The patch uses only spares whose box no clock wire on M1 or M2
+       covers, and signal nets whose M1 or M2 wires or V1 or V2 vias cover a
+       used spare's pins are released by the ECO revision's rule and counted
+       in the goal on ``nets_rerouted``.
+     - the rule's count before the route, and sign-off's routing check on
+       the metal revision
+   * - M4
+     - Sign-off's DRC check draws 36 of the 162 windows a run, weighted
+       towards wired windows, and its seed is hashed with the top cell's
+       name, which every revision shares. Five draws of release 1.2 covered
+       87 windows and never drew column 0.
+     - moderate
+     - On the metal revision, recorded draws cover every window with a
+       routed-again net or a marker of the merged check, and the windows that
+       no draw checked are listed for each revision.
+     - the window files of each draw (``runs/release.rst``, section Release
+       1.3 run)
+   * - M5
+     - Equivalence against a new synthesis with scan inserted again would
+       fail, because its chains differ from the tapeout database's, and a
+       plain synthesis with ``stage = "synthesis"`` lacks the scan ports.
+     - moderate
+     - The reference is the plain synthesis of the patched RTL, with
+       ``[[inserted]]`` at stage layout, ``scan_en`` held at 0 and the scan
+       ports listed.
+     - sign-off's equiv and rtl checks on the metal revision

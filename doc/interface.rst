@@ -209,7 +209,17 @@ gives exactly one result.
 The tag and both hashes are valid in every result. The key, the hashes and
 the choice of group member, path and bucket are defined in the specification,
 section Lookup function. The first reason that applies is reported, and a
-dropped lookup reads no further macro and writes no bucket activity.
+lookup dropped with reasons 1 to 6 reads no further macro and writes no bucket
+activity.
+
+A lookup that reaches a valid path entry with next-hop index 0 is a discard
+route. The metal revision drops it with reason 7, next-hop index 0 and member
+link 0. This decision is taken in result assembly at edge t+15, after the
+bucket access, so that the change is confined to result assembly. A lookup
+dropped with reason 7 has therefore read every table and has set its bucket's
+activity bit as a forwarded lookup does, and reasons 1 to 6 take priority over
+it. Releases up to 1.2 and the freeze and ECO revisions never report reason 7.
+They forward such a lookup with next-hop index 0 and its bucket's member.
 
 .. list-table:: Drop reasons
    :header-rows: 1
@@ -240,8 +250,8 @@ dropped lookup reads no further macro and writes no bucket activity.
      - Path entry not valid
      - label, group, path
    * - 7
-     - Not used
-     -
+     - Discard route (next-hop index 0), metal revision
+     - label, group, path, bucket
 
 Control interface
 -----------------
@@ -530,9 +540,9 @@ delayed.
        macro
      - When a lookup reads the same word, the AXI read completes at that
        edge with the lookup's data. Otherwise the read takes the first
-       cycle in which no lookup reads that macro. Disabled and dropped
-       lookups read no macro. Without a slot within 64 core cycles the read
-       ends with SLVERR.
+       cycle in which no lookup reads that macro. A dropped lookup reads
+       only the macros given for its drop reason. Without a slot within 64
+       core cycles the read ends with SLVERR.
    * - Lookup, AXI access and sweep step on one bucket macro in one cycle
      - Lookup first, then AXI, then the sweep. The waiting operation issues
        in a later cycle.

@@ -159,6 +159,8 @@ The hash chain registers have no reset and no valid bit.
 
 The lookup enable (``CTRL.lookup_enable``) is sampled at edge t+1. A lookup
 that is disabled or dropped reads no further macro and writes no activity.
+The discard route of the metal revision (section Metal revision) is the one
+exception, because it is decided in result assembly after the bucket access.
 
 Lookup function
 ---------------
@@ -837,6 +839,108 @@ the outline. Goals hold the added and resized cells to 3% of the frozen
 standard cells and the nets routed again to the count of the rule above. After the ECO, setup and hold of both modes at SS and FF are
 reported in ``build/flow/reports/eco_final_func.txt`` and
 ``eco_final_shift.txt``.
+
+Spare cells
+-----------
+
+The base holds spare cells so that a late change of function can be made in
+metal alone. They are placed by ``flow/spares.tcl`` after global placement
+and before the clock tree, in clusters of one tie cell, the gates below and
+one scan flop. Every gate input is tied to the ``TIELOx1`` of its own
+cluster, every gate output is open, and the gates and tie nets are kept from
+resizing and removal. The flop's data input is tied too. Its clock pin is on
+``clk``, so that the tree gives it a leaf, and the chains take it in like any
+other scan flop. Using a spare flop later therefore adds no clock sink.
+
+.. list-table:: Cluster mixes (LVT)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cell
+     - General cluster
+     - Patch cluster
+   * - ``INVx1``
+     - 2
+     - 2
+   * - ``NAND2x1``
+     - 2
+     - 7
+   * - ``NOR2x1``
+     - 2
+     - 3
+   * - ``AOI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - 1 each
+   * - ``OAI21x1``
+     - 1
+     - 2
+   * - ``BUFx2``, ``BUFx4``, ``HB1xp67``, ``HB2xp67``
+     - 1 each
+     - 1 each
+   * - ``SDFHx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+   * - Cells
+     - 17
+     - 24
+
+The patch clusters are sized from the trial of the discard route on the
+release 1.2 tapeout netlist (``runs/meco.rst``). That patch took 3 ``INVx1``,
+14 ``NAND2x1``, 6 ``NOR2x1``, 3 ``OAI21x1`` and one ``BUFx4`` within about
+10 um of the result assembly registers. Four patch clusters stand 6 um around
+the centroid of those registers at global placement, and they hold 28
+``NAND2x1``, 12 ``NOR2x1``, 8 ``INVx1``, 8 ``OAI21x1`` and 4 ``BUFx4``, which
+covers that patch twice. The 24 general clusters are spread over 20 um tiles
+of the core in proportion to the standard cells that global placement put in
+each tile, so that they are denser where the logic is. The 504 spare cells
+are about 1.5% of the placed cells of the routed base.
+
+Metal revision
+--------------
+
+The metal revision ``insch_ecmp_meco`` adds the discard route (interface
+specification, section Headers and results) to the tapeout revision by
+rewiring spares.
+The base layers, every cell and its place, the clock tree, the pins and the
+outline are those of ``eco.odb``. The released ``rtl/``, ``model/`` and
+``tb/`` stay as they are, so that make still rebuilds the base and the held
+testbench still judges it. The change is one patch, ``eco/discard_route.patch``,
+to the RTL, the reference model and the testbench, which ``make meco-source``
+applies to copies in ``build/meco/source``. The revision's design file,
+``eco/insch_ecmp_meco.json``, names those copies, and its testbench adds the
+run ``+test=discard_route``.
+
+The patch changes the next state of ``assembled[10:0]`` in result assembly
+and nothing else. The registers are found by an inductive equivalence proof
+between the released and the patched RTL (``eco/changed_registers.tcl``). The
+patch logic is written against the base netlist in ``eco/discard_patch.v``.
+Its inputs are the D net of ``assembled[0]``, which is the inverted forward
+term, and the QN nets of ``next_hop_14`` and ``reason_14``. Its outputs are
+``not_send`` and the new reason bits. ``not_send`` replaces the forward term at
+``assembled[0]`` and at the seven gates that clear the member link, and the
+reason bits drive ``assembled[3:1]``. The next-hop bits need no change,
+because a discard route's next hop is already 0. The patch logic is mapped by
+ABC onto the spare kinds alone (``eco/patch_synth.tcl``). ``eco/meco.tcl``
+places each gate on the nearest free spare of its kind whose box no clock
+wire on M1 or M2 covers, in order from the inputs, each gate's place being
+the mean of the pins that it joins. An output with more than four loads is
+driven through a spare ``BUFx4`` among them. No cell is added, moved or
+resized.
+
+The patch's nets, the tie nets that it releases and the nets whose pins
+change are routed again by the route in place of the ECO revision
+(section ECO revision), on M2 to M4, with every other wire held. The signal
+nets whose M1 or M2 wires or V1 or V2 vias cover a used spare's pins are
+released by the same rule. The rule's count before the route is the goal on
+``nets_rerouted``. The revision changes the masks M1 to M4 and V1 to V3 only.
+``[frozen]`` in ``signoff/insch_ecmp_meco.toml`` keeps the base layers, ports,
+pins, pin order, outline and clock tree, and holds V4 and the layers above by
+``layers``. The limits are those of the ECO revision (10 ps of hold
+uncertainty, 90 ps of data transition, 60 ps at every clock pin, every port
+budget), and timing is closed by the choice and wiring of spares alone.
+Equivalence is proved against the plain synthesis of the patched RTL
+(``build/meco/synth.v``), with scan as inserted at layout, ``scan_en`` held at
+0 and the scan ports listed.
 
 Verification
 ------------

@@ -1,7 +1,8 @@
 set build $::env(FLOW_BUILD)
+set name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
-read_db $build/eco.odb
-write_def $build/eco.def
+read_db $build/$name.odb
+write_def $build/$name.def
 
 # hand-off netlist without fill, decap and taps
 set physical {}
@@ -12,4 +13,4 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $build/eco.v
+write_verilog -remove_cells $physical $build/$name.v

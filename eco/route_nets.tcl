@@ -231,9 +231,12 @@ switch $::env(ECO_STEP) {
                 }
             }
         }
-        remove_fillers
-        set names [move_cells $block $move {0 1 -1 2 -2 3 -3} $clock]
-        fill_again
+        set names {}
+        if {[llength $move]} {
+            remove_fillers
+            set names [move_cells $block $move {0 1 -1 2 -2 3 -3} $clock]
+            fill_again
+        }
         puts "route_nets: [llength $move] added cells under clock wires moved, wires of [clear_wires $block $names] nets removed"
         write_db $::env(ECO_OUT)
     }
@@ -244,7 +247,8 @@ switch $::env(ECO_STEP) {
         read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         read_lef $platform/lef/fakeregfile_128x64.lef
         read_def $work/held.def
-        set_routing_layers -signal M2-M7 -clock M2-M7
+        set layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M7"}]
+        set_routing_layers -signal $layers -clock M2-M7
 
         # guides of the edit session's global route, which saw the frozen wires
         read_guides $work/held_guides.txt

@@ -319,6 +319,81 @@ if {$on_chain != [llength $flops]} {
   pass "scan: $on_chain flops on 16 chains, every SE from scan_en"
 }
 
+# spares: every gate free on its own cluster's tie or wholly used, flops tied and clocked
+set clusters {}
+set spare_cells 0
+set free 0
+set used 0
+set spare_faults 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_(\S+)$} [$inst getName] -> cluster kind]} continue
+  incr spare_cells
+  dict incr clusters $cluster
+  set master [[$inst getMaster] getName]
+  set tie [$block findNet ${cluster}_tie]
+  if {$tie eq "NULL"} {
+    fail "spares: $cluster has no tie net"
+    incr spare_faults
+    continue
+  }
+  if {[string match TIELO* $master]} continue
+  if {[string match SDFH* $master]} {
+    if {[[$inst findITerm D] getNet] ne $tie} {
+      fail "spares: [$inst getName]/D is not on ${cluster}_tie"
+      incr spare_faults
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ([$clock getSigType] ne "CLOCK" && [$clock getName] ne "clk")} {
+      fail "spares: [$inst getName]/CLK is not on a clock net"
+      incr spare_faults
+    }
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    fail "spares: [$inst getName] may be resized or removed"
+    incr spare_faults
+  }
+  set tied 0
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } else {
+      incr inputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+        incr tied
+        if {$net ne $tie} {
+          fail "spares: [$inst getName]/[[$iterm getMTerm] getName] is on another cluster's tie"
+          incr spare_faults
+        }
+      }
+    }
+  }
+  if {$tied == $inputs && $output eq "NULL"} {
+    incr free
+  } elseif {$tied == 0 && $output ne "NULL"} {
+    incr used
+  } else {
+    fail "spares: [$inst getName] is partly joined, $tied of $inputs inputs tied"
+    incr spare_faults
+  }
+}
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr placed
+}
+if {[dict size $clusters] == 0} {
+  fail "spares: no spare cluster"
+} elseif {$spare_faults == 0} {
+  pass [format "spares: %d cells in %d clusters, %.2f%% of %d placed cells, %d gates free and %d used" \
+    $spare_cells [dict size $clusters] [expr {100.0 * $spare_cells / $placed}] $placed $free $used]
+}
+
 # routing layers in the flow's settings
 set layer_settings {}
 foreach script [glob -nocomplain $flow_dir/*.tcl] {

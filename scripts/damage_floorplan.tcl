@@ -1,4 +1,5 @@
-# a placed database with one macro turned and two header pins swapped, for the floorplan check's own test
+# a placed database with one macro turned, two header pins swapped and one spare input off its tie,
+# for the floorplan check's own test
 read_db build/flow/5_place.odb
 set block [ord::get_db_block]
 
@@ -23,6 +24,14 @@ foreach box [$second getBoxes] {
   odb::dbBox_create $second [$box getTechLayer] [expr {[$box xMin] - $shift}] [$box yMin] [expr {[$box xMax] - $shift}] [$box yMax]
   odb::dbBox_destroy $box
 }
+
+set spare [$block findInst spare_00_nand2x1_0]
+set tie [[$spare findITerm A] getNet]
+$spare setDoNotTouch 0
+$tie setDoNotTouch 0
+[$spare findITerm A] disconnect
+$tie setDoNotTouch 1
+$spare setDoNotTouch 1
 
 file mkdir build/flow/check
 write_db build/flow/check/damaged.odb
