@@ -70,7 +70,7 @@ formal:
 # project's own checks on the three revisions
 # The summary says PASS only when each level's verdict is SIGNOFF PASS and every own check passes,
 # and otherwise names each level that is open or failed and each check that failed.
-signoff: final views eco eco-views meco
+signoff: final views eco eco-views meco meco-views
 	@$(MAKE) --no-print-directory signoff-run
 
 # hold buffer goals (specification, section Hold margins)

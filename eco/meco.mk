@@ -5,10 +5,8 @@ MECO_BUILD = build/meco
 MECO_RTL = $(RTL_FILES:%=$(MECO_SOURCE)/%)
 SPARE_KINDS = INVx1 NAND2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 XOR2x1 BUFx2 BUFx4 HB1xp67 HB2xp67
 SPARE_LIB_SOURCES = $(foreach group,$(SYNTH_GROUPS),$(FLOW_BUILD)/lib/asap7sc7p5t_$(subst %,LVT,$(group)).lib)
-# the patch is routed on M2 to M4, so that V4 and the layers above keep the tapeout revision's masks
-MECO_LAYERS = M2-M4
-MECO_ENV = $(FLOW_ENV) SDC_ECO=$(SDC_ECO) MECO_LAYERS=$(MECO_LAYERS) ECO_SIGNAL_LAYERS=$(MECO_LAYERS)
-MECO_SETTINGS = $(BACKEND_SETTINGS) SDC_ECO=$(SDC_ECO) MECO_LAYERS=$(MECO_LAYERS)
+MECO_ENV = $(FLOW_ENV) SDC_ECO=$(SDC_ECO)
+MECO_SETTINGS = $(BACKEND_SETTINGS) SDC_ECO=$(SDC_ECO)
 
 .PHONY: meco meco-trial
 
@@ -71,3 +69,26 @@ meco-trial: $(MECO_BUILD)/patch.v | $(MECO_SOURCE).stamp
 	grep -A14 "Found a total\|equiv cells in" $(TRIAL_WORK)/changed_registers.txt | grep -c Unproven
 	grep "Number of cells\|_ASAP7_75t_L" $(MECO_BUILD)/patch_stat.txt
 	cat $(TRIAL_WORK)/spares.txt $(TRIAL_WORK)/timing.txt
+
+# hand-off views of the metal revision
+.PHONY: meco-views
+meco-views: $(VIEW_CORNERS:%=$(VIEWS)/insch_ecmp_meco_%.lib) $(VIEWS)/insch_ecmp_meco.gds $(VIEWS)/insch_ecmp_meco.v \
+    $(VIEWS)/insch_ecmp_meco_func.sdc $(VIEWS)/insch_ecmp_meco_shift.sdc
+
+$(VIEWS)/insch_ecmp_meco_%.lib: $(FLOW_BUILD)/meco.odb flow/views.tcl $(SDC_ECO)
+	$(call flow_run,meco_views_$*,env $(FLOW_ENV) VIEW_CORNER=$* VIEW_NAME=insch_ecmp_meco VIEW_DB=$(FLOW_BUILD)/meco.odb \
+	    VIEW_SDC="$(SDC_FUNC) $(SDC_ECO)" $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/insch_ecmp_meco.gds: $(FLOW_BUILD)/meco.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/insch_ecmp_meco.v: $(FLOW_BUILD)/meco.v
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEWS)/insch_ecmp_meco_func.sdc: $(VIEWS)/insch_ecmp_meco_tt.lib flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_ECO)
+	$(call flow_run,meco_sdc_func,env $(FLOW_ENV) VIEW_MODE=func VIEW_NAME=insch_ecmp_meco VIEW_DB=$(FLOW_BUILD)/meco.odb \
+	    VIEW_SDC="$(SDC_FUNC) $(SDC_ECO)" $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(VIEWS)/insch_ecmp_meco_shift.sdc: $(VIEWS)/insch_ecmp_meco_tt.lib flow/handoff_sdc.tcl $(SDC_SHIFT) $(SDC_ECO)
+	$(call flow_run,meco_sdc_shift,env $(FLOW_ENV) VIEW_MODE=shift VIEW_NAME=insch_ecmp_meco VIEW_DB=$(FLOW_BUILD)/meco.odb \
+	    VIEW_SDC="$(SDC_SHIFT) $(SDC_ECO)" $(OPENROAD) flow/handoff_sdc.tcl)

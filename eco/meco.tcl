@@ -8,8 +8,7 @@ read_db $::env(MECO_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The patch's nets are guided on the lower layers only, so that the masks above stay as they are.
-set_routing_layers -signal $::env(MECO_LAYERS) -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 if {!$trial} { global_route -start_incremental }
 
 proc flop {pattern} {
@@ -241,9 +240,7 @@ foreach name $order {
             set old [$iterm getNet]
             if {$old ne "NULL"} {
                 lappend touched $old
-                $old setDoNotTouch 0
                 $iterm disconnect
-                $old setDoNotTouch 1
             }
         }
         $iterm connect [patch_net $net]
@@ -279,9 +276,7 @@ dict for {port iterms} $loads {
         set old [[$buffer findITerm A] getNet]
         if {$old ne "NULL"} {
             lappend touched $old
-            $old setDoNotTouch 0
             [$buffer findITerm A] disconnect
-            $old setDoNotTouch 1
         }
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block [$net getName]_buffered]

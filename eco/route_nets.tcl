@@ -247,8 +247,7 @@ switch $::env(ECO_STEP) {
         read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         read_lef $platform/lef/fakeregfile_128x64.lef
         read_def $work/held.def
-        set layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M7"}]
-        set_routing_layers -signal $layers -clock M2-M7
+        set_routing_layers -signal M2-M7 -clock M2-M7
 
         # guides of the edit session's global route, which saw the frozen wires
         read_guides $work/held_guides.txt

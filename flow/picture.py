@@ -6,6 +6,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+
+# optional: a list of used spare cells, one name first on each line
+used = set()
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as handle:
+        used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 platform = os.environ["FLOW_PLATFORM"]
 
 # cell sizes from the LEF files
@@ -42,6 +48,8 @@ kinds = {
     "logic": (0x59a14f, 0),
     "tap": (0xbbbbbb, 0),
     "pin": (0xd62728, 0),
+    "spare": (0x9467bd, 0),
+    "used": (0xd62728, 0),
 }
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds)}
 
@@ -58,9 +66,14 @@ def kind_of(master):
     return "logic"
 
 
+# spares are drawn a little larger, so that single cells show at the picture's scale
 for name, master, x, y in instances:
     width, height = sizes[master]
     left, bottom = float(x) / units, float(y) / units
+    if name.startswith("spare_"):
+        kind = "used" if name in used else "spare"
+        top.shapes(layers[kind]).insert(db.DBox(left - 0.3, bottom - 0.3, left + width + 0.3, bottom + height + 0.3))
+        continue
     top.shapes(layers[kind_of(master)]).insert(db.DBox(left, bottom, left + width, bottom + height))
 for edge in (
     (die[0], die[1], die[2], die[1] + 0.2),

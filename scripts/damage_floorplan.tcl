@@ -26,11 +26,8 @@ foreach box [$second getBoxes] {
 }
 
 set spare [$block findInst spare_00_nand2x1_0]
-set tie [[$spare findITerm A] getNet]
 $spare setDoNotTouch 0
-$tie setDoNotTouch 0
 [$spare findITerm A] disconnect
-$tie setDoNotTouch 1
 $spare setDoNotTouch 1
 
 file mkdir build/flow/check
