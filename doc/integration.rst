@@ -179,9 +179,31 @@ While ``scan_en`` is high, every macro port is clocked on every edge, which the
 shift mode needs. In functional mode ``scan_en`` is held low, as before. The
 timing views and SDCs describe the gated tree.
 
-``make views`` writes the views of the freeze revision and ``make eco-views``
-those of the ECO revision into ``build/flow/views``. NAME is ``insch_ecmp`` or
-``insch_ecmp_eco``.
+The base holds 504 spare cells in 28 clusters, about 1.5% of the placed
+cells, for changes of function in metal alone. Each cluster has a
+``TIELOx1``, two ``INVx1``, ``NAND2x1`` and ``NOR2x1`` gates, one each of
+``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1`` and ``XOR2x1``, a ``BUFx2``
+and a ``BUFx4``, the delay cells ``HB1xp67`` and ``HB2xp67``, and one
+``SDFHx1`` on a clock leaf and in a scan chain. The four clusters around the
+result assembly registers, under the result ports at the north-east, hold
+seven ``NAND2x1``, three ``NOR2x1`` and two ``OAI21x1`` each. The 24 others
+are spread over the core by the density of the logic. The specification,
+section Spare cells, gives the mix, and the layout picture of the metal
+revision (``runs/meco.rst``) shows where they are.
+
+The metal revision ``insch_ecmp_meco`` is built on the tapeout revision's
+base layers. Its cells, their places, the clock tree, the pins and the outline
+are those of ``insch_ecmp_eco``, and only masks from M1 to M5 and V1 to V4
+may differ. It adds drop reason 7, the discard route (interface
+specification, section Headers and results). A lookup whose path entry has
+next-hop index 0 is then dropped with reason 7 instead of being forwarded to
+next-hop index 0, and it still sets its bucket's activity bit. Its ports,
+latency and timing budgets are those of the ECO revision.
+
+``make views`` writes the views of the freeze revision, ``make eco-views``
+those of the ECO revision and ``make meco-views`` those of the metal revision
+into ``build/flow/views``. NAME is ``insch_ecmp``, ``insch_ecmp_eco`` or
+``insch_ecmp_meco``.
 
 .. list-table::
    :header-rows: 1

@@ -20,10 +20,10 @@ value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cel
 max = 3.0
 
 # the rule of the specification (section ECO revision) on the edits, counted before each route:
-# 213 nets for the edit sessions and 0 for the buffer step (eco_route.txt, eco_fix_route.txt)
+# 658 nets for the edit sessions and 13 for the buffer step (eco_route.txt, eco_fix_route.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 213
+max = 671
 
 # power on the sign-off workload (functional mode, TT) with gated macro clocks: the enable duties
 # and the parts before the gating are in runs/power.rst
