@@ -1,7 +1,7 @@
 # python3 scripts/mask_diff.py BEFORE.def AFTER.def
 # The routing and cut layers whose wiring differs between two DEFs of one block, with the nets
 # that differ on each. Regular and special wiring are compared net by net as sets of segments
-# and vias.
+# and vias, and a via counts on its cut layer and on both metal layers that it lands on.
 
 import re
 import sys
@@ -42,7 +42,11 @@ def wiring(path):
                     elif token in ("RECT", "MASK", "SHAPE", "STYLE"):
                         index += 1
                     elif re.match(r"^[A-Za-z]", token) and previous is not None:
-                        shapes[token][name].add(previous)
+                        # a via's landing shapes are on the metal layers below and above its cut
+                        cut = re.match(r"^VIA(\d)(\d)", token)
+                        layers = [f"V{cut.group(1)}", f"M{cut.group(1)}", f"M{cut.group(2)}"] if cut else [token]
+                        for via_layer in layers:
+                            shapes[via_layer][name].add((token, previous))
                         index += 1
                     else:
                         index += 1

@@ -13,8 +13,8 @@ gds = "build/flow/meco.gds"
 [frozen]
 start = "build/flow/eco.odb"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on the tapeout revision's base layers: spares are rewired on M2 to M4 and V1 to V3, and every other mask is held"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the tapeout revision's base layers: spares are rewired on M1 to M4 and V1 to V3, and every other mask is held"
 
 # the rule of the specification (section Metal revision) on the patch, counted before the route
 # (meco_route.txt: 58 nets without wires and 10 over the used spares)
