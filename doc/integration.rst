@@ -193,8 +193,8 @@ revision (``runs/meco.rst``) shows where they are.
 
 The metal revision ``insch_ecmp_meco`` is built on the tapeout revision's
 base layers. Its cells, their places, the clock tree, the pins and the outline
-are those of ``insch_ecmp_eco``, and only masks from M1 to M5 and V1 to V4
-may differ. It adds drop reason 7, the discard route (interface
+are those of ``insch_ecmp_eco``, and only the masks M1 to M4 and V1 to V3
+differ. It adds drop reason 7, the discard route (interface
 specification, section Headers and results). A lookup whose path entry has
 next-hop index 0 is then dropped with reason 7 instead of being forwarded to
 next-hop index 0, and it still sets its bucket's activity bit. Its ports,

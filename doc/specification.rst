@@ -932,11 +932,12 @@ change are routed again by the route in place of the ECO revision
 (section ECO revision), with every other wire held. The signal nets whose M1
 or M2 wires or V1 or V2 vias cover a used spare's pins are released by the
 same rule. The rule's count before the route is the goal on
-``nets_rerouted``. The revision changes the masks MASKS_CHANGED only, as
-``scripts/mask_diff.py`` reads them off the DEFs of the two revisions.
-``[frozen]`` in ``signoff/insch_ecmp_meco.toml`` keeps the base layers, ports,
-pins, pin order, outline and clock tree, and holds every other mask by
-``layers``. The limits are those of the ECO revision (10 ps of hold
+``nets_rerouted``. The revision changes the masks M1 to M4 and V1 to V3 only.
+The route in place wires the patch on M2 to M4, and each new V1 via lands on
+M1 (``scripts/mask_diff.py`` reads the changed masks off the DEFs of the two
+revisions). ``[frozen]`` in ``signoff/insch_ecmp_meco.toml`` keeps the base
+layers, ports, pins, pin order, outline and clock tree, and holds V4 and every
+mask from M5 up by ``layers``. The limits are those of the ECO revision (10 ps of hold
 uncertainty, 90 ps of data transition, 60 ps at every clock pin, every port
 budget), and timing is closed by the choice and wiring of spares alone.
 Equivalence is proved against the plain synthesis of the patched RTL

@@ -49,7 +49,7 @@ kinds = {
     "tap": (0xbbbbbb, 0),
     "pin": (0xd62728, 0),
     "spare": (0x9467bd, 0),
-    "used": (0xd62728, 0),
+    "used": (0x000000, 0),
 }
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds)}
 

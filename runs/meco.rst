@@ -86,3 +86,57 @@ path is ``reason_14[2]`` to ``assembled[3]`` through one ``OAI21x1``, whose
 capture clock is 27 ps later than its launch, as on the released path through
 an inverter. The delay spares of each cluster are the remedy if routing
 takes that margin.
+
+Spares in the base
+------------------
+
+``flow/spares.tcl`` places 24 general and 4 patch clusters after global
+placement (specification, section Spare cells). In the routed base they are
+504 cells of 54.4 um2, 1.50% of the 33,647 placed cells and 1.0% of the cell
+area. Each cluster's gates are tied to its own ``TIELOx1``, their outputs are
+open, and the 28 spare flops are in the scan chains, which grow from 441 to
+443 flops. The floorplan check counts them::
+
+    pass scan: 7084 flops on 16 chains, every SE from scan_en
+    pass spares: 504 cells in 28 clusters, 1.50% of 33647 placed cells, 448 gates free and 0 used
+
+.. image:: release_1_3_meco.png
+   :width: 600
+
+The picture shows the metal revision of the release run (``flow/picture.py``
+with the list of used spares): spares in purple, the 27 used spares in black,
+flops blue, buffers orange and other logic green. The patch clusters stand
+under the result ports at the north-east, where the used spares are. The own
+clock-slew check on the tree step's placement estimates now finds no pin over
+60 ps at SS (worst 53.2 ps, at a label macro's clock gate), because the two
+far channel buffers of the east macro trunk hang on a repeater (specification,
+section Clock tree). Release 1.2 read 77.3 and 67.9 ps there.
+
+Metal revision
+--------------
+
+``eco/meco.tcl`` mapped the 26 patch gates and the ``BUFx4`` of ``not_send``
+onto spares of clusters 24, 25 and 26 (patch clusters) and 1 (a general
+cluster next to them), and left out 88 spares whose box a clock wire on M1 or
+M2 covers. The 31 nets whose pins changed lost their wires. The rule then
+named 68 nets before the route, which is the goal on ``nets_rerouted``::
+
+    nets_to_route 68 (def_wires: 58 nets without wires, 10 nets with wires over 27 changed cells and 0 nets with wire ends on scan pins released, 34838 nets held as fixed wiring)
+    pass 1 routed 68, router 0 markers, def_wires: 0 markers on routed nets, 0 on one routed net only and 61 between held nets left alone; 0 routed nets to route again, 0 with a held or supply net
+
+The route put the patch on M2 to M4, and the masks that differ from the
+tapeout revision are M1 to M4 and V1 to V3 (``scripts/mask_diff.py`` on
+``eco.def`` and ``meco.def``)::
+
+    M1: 63 nets differ    V1: 63 nets differ
+    M2: 68 nets differ    V2: 65 nets differ
+    M3: 65 nets differ    V3: 29 nets differ
+    M4: 29 nets differ
+    changed: M1 M2 M3 M4 V1 V2 V3
+
+The worst paths through the used spares, in functional mode on the metal
+revision's extracted parasitics (``eco/meco_paths.tcl``), leave +444.7 ps of
+setup at SS (``reason_14[0]`` to ``assembled[7]``, through the ``BUFx4``) and
++27.4 ps of hold at FF (``reason_14[2]`` to ``assembled[3]``, through one
+``OAI21x1``), with 10 ps of hold uncertainty. No net is over the 90 ps
+transition limit. The delay spares were not needed.

@@ -308,3 +308,23 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC on five draws of the ECO revision, both SIGNOFF PASS, MAKE SIGNOFF PASS; 208 nets routed again (goal 213)
      - 5,361.3 (freeze), 5,366.4 (ECO)
      - Release runs
+   * - trial of the discard route on the release 1.2 tapeout database (``make meco-trial``)
+     - 190a5dd
+     - patch mapped and timed with new cells at its places, no route
+     - +492.5 (patch)
+     - 0
+     - +9.6 (patch)
+     - not run
+     - not run
+     - 26 gates and a BUFx4 added
+     - Metal revision
+   * - release 1.3 base with spares and metal revision, build folder
+     - b9c33b8 (flow), 5f61875 (configurations)
+     - three revisions to GDS, sign-off of each
+     - +26.6 (freeze), +26.5 (ECO), +21.1 (metal, flow's report), sign-off
+     - 0
+     - +6.5 (freeze), +5.0 (ECO), +5.1 (metal, flow's report), sign-off
+     - 0
+     - freeze SIGNOFF PASS, ECO all but record (eco_cells_pct 1.06 against the recorded 0.58), metal all run checks but frozen M1 against the first held-mask list; 68 nets routed again (goal 68)
+     - 5,396.2 (freeze), 5,414.5 (ECO)
+     - Metal revision
