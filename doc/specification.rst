@@ -612,7 +612,13 @@ The ICGx1 cannot drive the 25 fF clock pin within the slew limit, so the tree
 step puts a BUFx12f after each of the 22 gates, with gate and driver beside
 the pin. The gates of the two macros of a pin channel share a BUFx12 at the
 foot of the channel, and the channels west and east of the clock pin share a
-BUFx16f trunk beside it, which hangs on the port's net. The gates, drivers,
+BUFx16f trunk beside it, which hangs on the port's net. Where a side's
+channels reach more than 65 um from its trunk, those beyond half that reach
+hang on a BUFx16f repeater beside the nearest of them. On the east side, whose
+channels reach 78.7 um, one trunk net gave 77.3 ps of transition at the far
+channel buffers on the tree step's estimates, and the repeater brings every
+clock pin there under 60 ps. Its delay costs the bucket macros about 8 ps of
+lead, because the trunk cannot hang earlier than on the port's own net. The gates, drivers,
 channel buffers and trunks are SLVT, because with the gate's delay in the
 branch the LVT cells left the bucket macros 38 ps of lead at FF on placement
 estimates. The lead is measured to the drivers' outputs.

@@ -65,6 +65,8 @@ def main():
 
     total = COLUMNS * ROWS
     print(f"together: {len(covered)} of {total} windows, {100.0 * len(covered) / total:.1f}% of the die")
+    unchecked = sorted((column, row) for column in range(COLUMNS) for row in range(ROWS) if (column, row) not in covered)
+    print(f"not checked: {len(unchecked)} windows: " + " ".join(f"{column},{row}" for column, row in unchecked))
     step_x = width / COLUMNS
     step_y = height / ROWS
     for x, y in arguments.point:
