@@ -69,18 +69,26 @@ if {$mode eq "shift"} {
 if {$parasitics eq "placement"} { estimate_parasitics -placement }
 
 # A SPEF from another database leaves pins without parasitics. Only input ports
-# without loads may stay unannotated.
+# without loads and pins on no net, such as the open outputs of spare gates, may stay
+# unannotated.
 if {$parasitics ne "placement"} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set unannotated 0
+    set open 0
     foreach line [split [sta::redirect_string_end] "\n"] {
         if {[regexp {^\s+(\S+/\S+)$} $line -> pin]} {
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst ne "NULL" && [[$inst findITerm [file tail $pin]] getNet] eq "NULL"} {
+                incr open
+                continue
+            }
             incr unannotated
             if {$unannotated <= 5} { puts "no parasitics at $pin" }
         }
     }
     if {$unannotated > 0} { stop "$unannotated pins have no parasitics in $parasitics" }
+    if {$open > 0} { puts "$open pins on no net left out of the parasitics check" }
 }
 puts "session: $::env(CHECK_DB), $corner, $mode mode, parasitics $parasitics_note"
 
