@@ -263,7 +263,8 @@ task or run record that covers the fix.
        parasitics before the base is built.
      - trial timing (``runs/meco.rst``, section Trial timing: 95.3 ps on
        ``not_send`` without a buffer, 52.6 ps with one), and sign-off's slack
-       and slew on the metal revision
+       and slew on the metal revision (patch paths +444.7 ps setup and
+       +27.4 ps hold in the release run of release 1.3)
    * - M3
      - The route in place could not reach spare pins under held wires,
        since other nets' M1 and M2 wires and clock wires can cover them, and
@@ -273,8 +274,9 @@ task or run record that covers the fix.
        covers, and signal nets whose M1 or M2 wires or V1 or V2 vias cover a
        used spare's pins are released by the ECO revision's rule and counted
        in the goal on ``nets_rerouted``.
-     - the rule's count before the route, and sign-off's routing check on
-       the metal revision
+     - the rule's count before the route (68 nets, 88 spares under clock
+       wires left out), and sign-off's routing check on the metal revision
+       in the release run of release 1.3
    * - M4
      - Sign-off's DRC check draws 36 of the 162 windows a run, weighted
        towards wired windows, and its seed is hashed with the top cell's
@@ -285,7 +287,8 @@ task or run record that covers the fix.
        routed-again net or a marker of the merged check, and the windows that
        no draw checked are listed for each revision.
      - the window files of each draw (``runs/release.rst``, section Release
-       1.3 run)
+       1.3 run: five draws, 95 windows, all 25 that hold a routed net or a
+       marker)
    * - M5
      - Equivalence against a new synthesis with scan inserted again would
        fail, because its chains differ from the tapeout database's, and a
@@ -294,4 +297,5 @@ task or run record that covers the fix.
      - The reference is the plain synthesis of the patched RTL, with
        ``[[inserted]]`` at stage layout, ``scan_en`` held at 0 and the scan
        ports listed.
-     - sign-off's equiv and rtl checks on the metal revision
+     - sign-off's equiv and rtl checks on the metal revision, both passed
+       in the release run of release 1.3

@@ -150,24 +150,23 @@ are applied, and the tables are loaded again, before functional traffic.
 Hand-off
 --------
 
-The block is delivered in two revisions. The freeze revision ``insch_ecmp``
-goes to chip integration, and the ECO revision ``insch_ecmp_eco`` goes to
-tapeout. Both have the same function, ports, pin order, outline, macros,
-clock tree and placement of every frozen cell. The ECO revision meets hold
-with 10 ps of uncertainty (5 ps at freeze) and a data transition of at most
-90 ps (120 ps at freeze). It gives 145 drivers of slow nets their SLVT twins,
-which keep the footprint and every wire, and adds 49 cells (41 hold cells and
-8 slew buffers), 0.58% of the frozen standard cells in all. It routes 208 nets
-again: the nets of the added cells and the signal nets whose frozen wires lay
-over them. Every clock wire and every other signal wire is the freeze
-revision's. The worst setup slack is +27.3 ps and the worst hold slack
-+5.1 ps, against +27.3 ps and +6.3 ps (at 5 ps of uncertainty) in the freeze
-revision. These figures are those of the release run of release 1.2, commit
-ae80a1b (``runs/release.rst``, section Release 1.2 run), which is the released
-block. It replaces release 1.1 (commit e261237), whose macro clocks ran free:
-the ports, pin order, outline and macros are unchanged, and the views and
-SDCs of release 1.2 describe the gated tree, so an integrator of release 1.1
-takes the new views.
+The block is delivered in three revisions. The freeze revision
+``insch_ecmp`` goes to chip integration, the ECO revision ``insch_ecmp_eco``
+goes to tapeout, and the metal revision ``insch_ecmp_meco`` is a metal-only
+change of function on the tapeout revision's base layers. The freeze and ECO
+revisions have the same function, ports, pin order, outline, macros, clock
+tree and placement of every frozen cell. The ECO revision meets hold with
+10 ps of uncertainty (5 ps at freeze) and a data transition of at most 90 ps
+(120 ps at freeze). It adds 178 cells and resizes 177 (1.06% of the frozen
+standard cells), and routes 657 nets again, the nets of the added cells and
+the signal nets whose frozen wires lay over them. Every clock wire and every
+other signal wire is the freeze revision's. The worst setup slack is +26.5 ps
+and the worst hold slack +5.0 ps, against +26.6 ps and +6.5 ps (at 5 ps of
+uncertainty) in the freeze revision, and the metal revision has +26.5 ps and
++5.1 ps at the ECO revision's margins. These figures are those of the release
+run of release 1.3, commit 5f61875 (``runs/release.rst``, section Release 1.3
+run), which is the released block. Its ports, pin order, outline and macros
+are those of release 1.2 (commit ae80a1b), whose views it replaces.
 
 The macro clocks are gated inside the block. Each of the 22 macro ports has
 its own clock gate, enabled by the port's registered enable and by

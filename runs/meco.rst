@@ -92,13 +92,16 @@ Spares in the base
 
 ``flow/spares.tcl`` places 24 general and 4 patch clusters after global
 placement (specification, section Spare cells). In the routed base they are
-504 cells of 54.4 um2, 1.50% of the 33,647 placed cells and 1.0% of the cell
-area. Each cluster's gates are tied to its own ``TIELOx1``, their outputs are
-open, and the 28 spare flops are in the scan chains, which grow from 441 to
-443 flops. The floorplan check counts them::
+504 cells of 54.4 um2, 1.50% of the 33,647 placed cells of the tapeout
+revision and 1.0% of its cell area. Each cluster's gates are tied to its own
+``TIELOx1``, their outputs are open, and the 28 spare flops are in the scan
+chains, which grow from 441 to 443 flops. The floorplan check of the release
+run counts them on the three revisions::
 
     pass scan: 7084 flops on 16 chains, every SE from scan_en
+    pass spares: 504 cells in 28 clusters, 1.51% of 33469 placed cells, 448 gates free and 0 used
     pass spares: 504 cells in 28 clusters, 1.50% of 33647 placed cells, 448 gates free and 0 used
+    pass spares: 504 cells in 28 clusters, 1.50% of 33647 placed cells, 421 gates free and 27 used
 
 .. image:: release_1_3_meco.png
    :width: 600
@@ -107,10 +110,62 @@ The picture shows the metal revision of the release run (``flow/picture.py``
 with the list of used spares): spares in purple, the 27 used spares in black,
 flops blue, buffers orange and other logic green. The patch clusters stand
 under the result ports at the north-east, where the used spares are. The own
-clock-slew check on the tree step's placement estimates now finds no pin over
-60 ps at SS (worst 53.2 ps, at a label macro's clock gate), because the two
-far channel buffers of the east macro trunk hang on a repeater (specification,
-section Clock tree). Release 1.2 read 77.3 and 67.9 ps there.
+clock-slew check on the release run's tree step (``6_cts.odb``, placement
+estimates, SS, functional mode) now finds no pin over 60 ps (worst 53.2 ps, at
+a label macro's clock gate), because the two far channel buffers of the east
+macro trunk hang on a repeater (specification, section Clock tree). Release
+1.2 read 77.3 and 67.9 ps there. The repeater's delay leaves the bucket
+macros 40.7 ps of lead at FF (``bucket_ram2``), against 46.5 ps in release 1.2
+and the limit of 40 ps.
+
+.. list-table:: Base beside release 1.2 (release runs)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Goal or limit
+   * - setup slack, freeze and ECO (ps)
+     - +27.3, +27.3
+     - +26.6, +26.5
+     - 0 or more
+   * - hold slack, freeze and ECO (ps)
+     - +6.3, +5.1
+     - +6.5, +5.0
+     - 0 or more
+   * - power, freeze and ECO (mW)
+     - 69.89, 69.91
+     - 69.92, 69.98
+     - at most 80
+   * - hold cells, freeze
+     - 1,633
+     - 1,429
+     - at most 1,700
+   * - hold cells, ECO, share of cell area
+     - 3.18%
+     - 3.00%
+     - at most 5.98%
+   * - ECO cells added and resized
+     - 49 and 145, 0.58%
+     - 178 and 177, 1.06%
+     - at most 3%
+   * - nets routed again by the ECO (rule's count)
+     - 208 (213)
+     - 657 (671)
+     - at most the rule's count
+   * - placed cells, freeze
+     - 33,166
+     - 33,469
+     -
+   * - clock pins over 60 ps on the tree step's estimates
+     - 2
+     - 0
+     -
+
+The ECO revision's shift-mode session found 160 endpoints with hold slack
+under its margin on this base, against 41 on release 1.2, so the ECO adds
+more hold cells and routes more nets again, well within its goals.
 
 Metal revision
 --------------

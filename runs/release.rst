@@ -1,6 +1,259 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+Release 1.3 is commit 5f61875. ``make signoff`` ran once from a clean clone of
+it, with an empty ``build/``, on 8 threads, and took 169 minutes
+(frozen stages to ``8_final`` 4,054 s, ECO 2,158 s, metal
+revision 856 s, then the views, the three sign-offs and the own
+checks). It rebuilt the three revisions to GDS and their hand-off views, ran
+``signoff`` on each with ``--record``, and ran the own checks on each, the
+four-state check and the floorplan check of the three databases. The figures
+that ``--record`` wrote to ``runs/signoff.csv`` were committed as 3cad8bb, and
+``signoff run ... --release`` ran on each level in the clone's folder
+(``-j 4``, each with its own ``--out``), each one as soon as its level's
+record run had ended.
+
+The three sign-offs passed, and so did the scan shift and cell-mix checks.
+The own clock-slew and ECO-gap checks failed on every revision: the timing
+session that they share (``scripts/timing_session.tcl``) stops when a pin has
+no parasitics, and it counted the open outputs of the spare gates (448 on the
+base revisions, 421 on the metal revision), which are on no net. The run
+therefore ended with MAKE SIGNOFF FAIL. Commit d9b4012 leaves pins on no net
+out of that check, and the own checks of that commit then ran on the release
+run's three databases, each in a folder of its own, and passed (on the
+release run's extracted parasitics for the freeze and ECO revisions, and on
+a new extraction for the metal revision). The check still
+fails, with a SPEF from another database (``FAIL 340 pins have no parasitics``,
+the freeze database read with the ECO revision's parasitics). A whole
+``make signoff`` of d9b4012 was not run. The own checks of d9b4012 on the
+release run's databases::
+
+    final.odb: SCAN SHIFT PASS: 16 chains, 7084 flops; CLOCK SLEW PASS: func shift at ss ff tt
+               hold buffer goal: 1429 of at most 1700 pass; ECO gap 115 against a budget of 1004; OWN CHECKS PASS
+    eco.odb:   SCAN SHIFT PASS; CLOCK SLEW PASS: func shift at ss ff tt
+               hold buffer goal: 3.00% of cell area, at most 5.98% pass; ECO gap 0 against a budget of 1009; OWN CHECKS PASS
+    meco.odb:  SCAN SHIFT PASS; CLOCK SLEW PASS: func shift at ss ff tt
+               hold buffers: 1593, 3.00% of cell area; ECO gap 0 against a budget of 1009; OWN CHECKS PASS
+
+Commits after 5f61875 change only run records, documents, that check
+(d9b4012) and the record tools ``eco/meco_paths.tcl``, ``flow/picture.py``
+(the colour of used spares) and ``scripts/drc_windows.py`` (the list of
+windows that no draw checked), which the flow does not run.
+
+The command's summary lines, from ``make signoff`` and from the release
+runs::
+
+    SIGNOFF PASS insch_ecmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS insch_ecmp_meco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 16 chains, 7084 flops                          (each revision)
+    FAIL 448 pins have no parasitics in build/checks/final/parasitics.spef
+    OWN CHECKS FAIL: clock-slew eco-gap                             (each revision)
+    pass spares: 504 cells in 28 clusters, 1.51% of 33469 placed cells, 448 gates free and 0 used
+    pass spares: 504 cells in 28 clusters, 1.50% of 33647 placed cells, 448 gates free and 0 used
+    pass spares: 504 cells in 28 clusters, 1.50% of 33647 placed cells, 421 gates free and 27 used
+    FLOORPLAN CHECK PASS                                            (each revision)
+    X_CHECK PASS
+    MAKE SIGNOFF FAIL: own-checks own-checks-eco own-checks-meco
+    signoff run signoff/insch_ecmp.toml --release:      SIGNOFF PASS insch_ecmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/insch_ecmp_eco.toml --release:  SIGNOFF PASS insch_ecmp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff run signoff/insch_ecmp_meco.toml --release: SIGNOFF PASS insch_ecmp_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Lock is not applicable in the clone's folder, which has no locked files beside
+it; the lock check of the repository passes in CI. The goals passed: on the
+freeze revision ``power_mw`` 69.916; on the ECO revision ``power_mw``
+69.981, ``nets_rerouted`` 657 (at most 671, the rule's count on this base)
+and ``eco_cells_pct`` 1.0607 (at most 3); on the metal revision ``power_mw``
+69.293 and ``nets_rerouted`` 68 (at most 68), with no cell added, removed,
+resized or moved.
+
+The run repeated the build-folder run (``runs/runs.rst``). Its ``final.def``
+(0617246f286ca1932108a895bf189ecb), ``eco.def``
+(92e6ef402086ad6604ee8e85ae4c0bb5) and ``meco.def``
+(3da382573203bf8947b80af4b8c397ed) equal that run's, and so do
+``5_place.odb``, ``7_route.odb``, ``final.odb`` and ``eco.odb``. Only
+``meco.odb`` differs in its bytes, while the DEF written from it is the same.
+
+.. image:: release_1_3_meco.png
+   :width: 600
+
+The picture shows the metal revision of the release run (``flow/picture.py``
+on ``meco.def`` with ``build/meco/edit/changed.txt``): spares in purple and
+the 27 used spares in black, in the patch clusters under the result ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``insch_ecmp``
+     - ``insch_ecmp_eco``
+     - ``insch_ecmp_meco``
+   * - setup slack (ns)
+     - 0.026627
+     - 0.026548
+     - 0.026549
+   * - hold slack (ns), 5 ps (freeze) and 10 ps (ECO, metal) of uncertainty
+     - 0.006475
+     - 0.005049
+     - 0.005079
+   * - power (mW, estimate, goal at most 80)
+     - 69.92
+     - 69.98
+     - 69.29
+   * - leakage (mW)
+     - 1.48
+     - 1.49
+     - 1.49
+   * - IR drop (estimate)
+     - 0.47%
+     - 0.47%
+     - 0.45%
+   * - standard-cell area (um2)
+     - 5,396.2
+     - 5,414.5
+     - 5,414.5
+   * - placed cells
+     - 33,469
+     - 33,647
+     - 33,647
+   * - wire length (um)
+     - 269,342
+     - 270,659
+     - 270,905
+   * - hold cells (goal)
+     - 1,429, 2.70% of cell area (at most 1,700)
+     - 1,593, 3.00% (at most 5.98%)
+     - 1,593, 3.00%
+   * - cells added, resized (SLVT twins included)
+     -
+     - 178, 177 (1.06%)
+     - 0, 0
+   * - nets routed again (goal of the rule)
+     -
+     - 657 (671)
+     - 68 (68)
+
+Worst paths of each revision, from sign-off's timing reports of the release
+run (``scripts/worst_paths.py``, slack in ps). The functional worst setup
+path is the same ``u_group_select`` path on all three revisions, and the
+metal revision's paths equal the ECO revision's but for a few tenths of a
+picosecond::
+
+    freeze (insch_ecmp)
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[7]$_DFF_P_  26.6
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[8]$_DFF_P_  32.0
+    func  setup SS  u_group_select.weight0[1]$_DFF_P_ -> u_group_select.digit_6[21]$_SDFF_PN0_  32.6
+    func  hold  FF  hdr_data[390] -> header_data[390]$_DFF_P_  6.5
+    func  hold  FF  u_result_output.tag_line[337]$_DFF_P_ -> u_result_output.tag_line[369]$_DFF_P_  6.7
+    func  hold  FF  hdr_data[371] -> header_data[371]$_DFF_P_  6.8
+    shift setup SS  axi_aresetn -> u_control.request_now$_DFF_P_  5516.5
+    shift setup SS  axi_awvalid -> u_control.execute_now$_DFF_P_  5537.2
+    shift setup SS  axi_arvalid -> request_address[4]$_DFFE_PP_  5541.5
+    shift hold  FF  u_result_output.tag_line[337]$_DFF_P_ -> u_result_output.tag_line[369]$_DFF_P_  6.7
+    shift hold  FF  stack_data[391]$_DFF_P_ -> header_data[399]$_DFF_P_  6.9
+    shift hold  FF  u_result_output.tag_14[19]$_DFF_P_ -> u_result_output.assembled[83]$_DFF_P_  6.9
+
+    ECO (insch_ecmp_eco)
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[7]$_DFF_P_  26.5
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[8]$_DFF_P_  31.9
+    func  setup SS  u_group_select.weight0[1]$_DFF_P_ -> u_group_select.digit_6[21]$_SDFF_PN0_  32.0
+    func  hold  FF  u_result_output.tag_line[153]$_DFF_P_ -> u_result_output.tag_line[185]$_DFF_P_  5.0
+    func  hold  FF  u_bucket_stage.lane[3].issue_activity[1]$_SDFF_PP0_ -> u_bucket_stage.lane[3].fetch_activity[1]$_SDFF_PP0_  5.1
+    func  hold  FF  u_result_output.tag_line[107]$_DFF_P_ -> u_result_output.tag_line[170]$_DFF_P_  5.1
+    shift setup SS  axi_aresetn -> u_control.request_now$_DFF_P_  5527.2
+    shift setup SS  axi_awvalid -> u_control.execute_now$_DFF_P_  5540.6
+    shift setup SS  axi_arvalid -> request_address[4]$_DFFE_PP_  5542.0
+    shift hold  FF  u_result_output.tag_line[153]$_DFF_P_ -> u_result_output.tag_line[185]$_DFF_P_  5.0
+    shift hold  FF  u_bucket_stage.lane[3].issue_activity[1]$_SDFF_PP0_ -> u_bucket_stage.lane[3].fetch_activity[1]$_SDFF_PP0_  5.1
+    shift hold  FF  u_result_output.tag_line[107]$_DFF_P_ -> u_result_output.tag_line[170]$_DFF_P_  5.1
+
+    metal (insch_ecmp_meco)
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[7]$_DFF_P_  26.5
+    func  setup SS  u_group_select.hash_6[5]$_DFF_P_ -> u_group_select.point_7[8]$_DFF_P_  31.9
+    func  setup SS  u_group_select.weight0[1]$_DFF_P_ -> u_group_select.digit_6[21]$_SDFF_PN0_  32.0
+    func  hold  FF  u_bucket_stage.lane[3].issue_activity[1]$_SDFF_PP0_ -> u_bucket_stage.lane[3].fetch_activity[1]$_SDFF_PP0_  5.1
+    func  hold  FF  u_result_output.tag_line[107]$_DFF_P_ -> u_result_output.tag_line[170]$_DFF_P_  5.1
+    func  hold  FF  u_result_output.tag_line[153]$_DFF_P_ -> u_result_output.tag_line[185]$_DFF_P_  5.1
+    shift setup SS  axi_aresetn -> u_control.request_now$_DFF_P_  5527.2
+    shift setup SS  axi_awvalid -> u_control.execute_now$_DFF_P_  5540.6
+    shift setup SS  axi_arvalid -> request_address[4]$_DFFE_PP_  5542.1
+    shift hold  FF  u_bucket_stage.lane[3].issue_activity[1]$_SDFF_PP0_ -> u_bucket_stage.lane[3].fetch_activity[1]$_SDFF_PP0_  5.1
+    shift hold  FF  u_result_output.tag_line[107]$_DFF_P_ -> u_result_output.tag_line[170]$_DFF_P_  5.1
+    shift hold  FF  u_result_output.tag_line[153]$_DFF_P_ -> u_result_output.tag_line[185]$_DFF_P_  5.1
+
+The patch's own worst paths, through the 27 used spares on the metal
+revision's extracted parasitics (``eco/meco_paths.tcl``, functional mode,
+10 ps of hold uncertainty)::
+
+    setup SS  u_result_output.reason_14[0]$_DFF_P_ -> u_result_output.assembled[7]$_SDFF_PN0_  444.7
+    setup SS  u_result_output.reason_14[0]$_DFF_P_ -> u_result_output.assembled[4]$_SDFF_PN0_  452.9
+    setup SS  u_result_output.reason_14[0]$_DFF_P_ -> u_result_output.assembled[5]$_SDFF_PN0_  453.4
+    hold FF   u_result_output.reason_14[2]$_DFF_P_ -> u_result_output.assembled[3]$_DFF_P_  27.4
+    hold FF   u_result_output.reason_14[1]$_DFF_P_ -> u_result_output.assembled[2]$_DFF_P_  32.7
+    hold FF   u_result_output.reason_14[0]$_DFF_P_ -> u_result_output.assembled[1]$_DFF_P_  32.8
+
+DRC windows of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw in ``make signoff`` took the same 36 windows on all
+three revisions and passed on each. On the metal revision, four further
+draws (``signoff run signoff/insch_ecmp_meco.toml --only drc --seed N``, N =
+103, 108, 124 and 128, each with its own ``--out``, ``-j 1``) passed too. The
+seeds were chosen from probe draws of seeds 101 to 131 on the build folder's
+freeze revision, which were stopped once their window files were written and
+judged nothing, so that the default draw and four seeds cover every window
+that holds a wire end or via of a net routed again or a marker of the metal
+revision's merged check. The windows of each draw were read from its window
+files by ``scripts/drc_windows.py`` (column 0 to 17 west to east, row 0 to 8
+south to north, of 9.96 um)::
+
+    default:  1,1 2,5 2,6 2,7 3,0 3,7 4,5 4,6 4,7 4,8 5,5 5,6 5,8 6,6 7,6
+              8,0 8,2 8,4 9,4 9,5 9,8 10,2 10,4 10,8 11,7 12,7 13,3 13,4
+              14,5 15,4 15,8 16,4 16,5 16,7 16,8 17,7
+    seed 103: 2,6 2,7 3,5 3,7 4,5 4,6 4,7 4,8 5,4 5,5 5,6 5,7 5,8 6,3 6,7
+              6,8 7,1 7,2 7,3 8,2 8,3 8,4 8,6 8,8 10,4 10,7 10,8 11,5 11,6
+              12,6 13,4 13,6 14,6 15,7 16,4 16,8
+    seed 108: 1,5 1,6 2,6 2,7 3,4 4,4 4,5 4,6 4,7 5,5 5,8 6,5 6,6 6,7 7,0
+              7,4 7,5 7,6 7,7 8,3 8,4 8,7 9,6 10,1 10,7 11,5 11,6 11,8 12,8
+              13,4 13,5 14,5 14,8 16,4 16,7 17,8
+    seed 124: 1,8 2,4 2,5 2,7 2,8 3,5 3,6 4,8 5,5 6,6 6,7 7,0 7,2 7,4 7,6
+              7,7 8,0 8,3 8,6 8,7 9,0 10,5 10,7 10,8 11,5 11,6 11,7 11,8
+              12,4 12,5 12,8 13,6 14,6 15,4 15,6 16,5
+    seed 128: 0,8 1,8 2,8 3,4 3,8 4,0 4,1 4,7 5,4 5,7 6,8 7,3 7,5 7,6 7,8
+              8,1 8,4 8,5 8,7 9,4 9,5 10,0 10,4 10,6 10,7 11,4 11,7 12,6
+              12,7 13,5 13,7 14,7 15,5 16,0 16,5 17,7
+    together: 95 of 162 windows, 58.6% of the die
+    unchecked: 0,0 0,1 0,2 0,3 0,4 0,5 0,6 0,7 1,0 1,2 1,3 1,4 1,7 2,0 2,1
+              2,2 2,3 3,1 3,2 3,3 4,2 4,3 5,0 5,1 5,2 5,3 6,0 6,1 6,2 6,4
+              9,1 9,2 9,3 9,7 10,3 11,0 11,1 11,2 11,3 12,0 12,1 12,2 12,3
+              13,0 13,1 13,2 13,8 14,0 14,1 14,2 14,3 14,4 15,0 15,1 15,2
+              15,3 16,1 16,2 16,3 16,6 17,0 17,1 17,2 17,3 17,4 17,5 17,6
+    base, unchecked: 0,0 0,1 0,2 0,3 0,4 0,5 0,6 0,7 0,8 1,0 1,2 1,3 1,4 1,5 1,6
+                     1,7 1,8 2,0 2,1 2,2 2,3 2,4 2,8 3,1 3,2 3,3 3,4 3,5 3,6 3,8
+                     4,0 4,1 4,2 4,3 4,4 5,0 5,1 5,2 5,3 5,4 5,7 6,0 6,1 6,2 6,3
+                     6,4 6,5 6,7 6,8 7,0 7,1 7,2 7,3 7,4 7,5 7,7 7,8 8,1 8,3 8,5
+                     8,6 8,7 8,8 9,0 9,1 9,2 9,3 9,6 9,7 10,0 10,1 10,3 10,5 10,6
+                     10,7 11,0 11,1 11,2 11,3 11,4 11,5 11,6 11,8 12,0 12,1 12,2
+                     12,3 12,4 12,5 12,6 12,8 13,0 13,1 13,2 13,5 13,6 13,7 13,8
+                     14,0 14,1 14,2 14,3 14,4 14,6 14,7 14,8 15,0 15,1 15,2 15,3
+                     15,5 15,6 15,7 16,0 16,1 16,2 16,3 16,6 17,0 17,1 17,2 17,3
+                     17,4 17,5 17,6 17,8
+
+The merged check of the metal revision's route (``build/flow/meco_route/
+pass1/check.rpt``) left no marker on a routed net and 61 markers between held
+nets, on the check's own grid lines. ``scripts/meco_points.py`` gives one
+point in each window that holds such a marker or a wire of the 68 routed
+nets, 25 windows in all, and ``drc_windows.py ... --point X Y`` reads
+``checked`` for each of them. The freeze and ECO revisions were checked by
+the default draw alone, so the 126 windows of the last list were checked by no
+draw on them. The build folder's metal revision,
+whose DEF equals the release run's, passed the same four seeds
+(691 to 731 s each at ``-j 2``).
+
 Release 1.2 run
 ---------------
 

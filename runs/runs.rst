@@ -328,3 +328,13 @@ without fill, taps and macros.
      - freeze SIGNOFF PASS, ECO all but record (eco_cells_pct 1.06 against the recorded 0.58), metal all run checks but frozen M1 against the first held-mask list; 68 nets routed again (goal 68)
      - 5,396.2 (freeze), 5,414.5 (ECO)
      - Metal revision
+   * - release 1.3 release run, make signoff from a clean clone, then --release on the three levels
+     - 5f61875
+     - three revisions to GDS and views, three sign-offs, own checks, release runs
+     - +26.6 (freeze), +26.5 (ECO), +26.5 (metal), sign-off
+     - 0
+     - +6.5 (freeze), +5.0 (ECO), +5.1 (metal), sign-off
+     - 0
+     - 0 router markers, 0 DRC on five draws of the metal revision, three SIGNOFF PASS, MAKE SIGNOFF FAIL on the own clock-slew and ECO-gap checks (pins on no net, mended in d9b4012, then passed); 657 (goal 671) and 68 (goal 68) nets routed again
+     - 5,396.2 (freeze), 5,414.5 (ECO and metal)
+     - Release runs
