@@ -98,9 +98,9 @@ task or run record that covers the fix.
        about 1,600 macro inputs had -7 ps at freeze and -12 ps after the
        ECO, more than the ECO's cell budget could repair.
      - serious
-     - The lead is at least 40 ps at FF (about 75 ps at SS).
-     - First full pass, section Clock tree (lead 47.6 ps or more at FF and
-       92 ps or more at SS; hold at FF on the macro pins passes sign-off)
+     - The lead is at least 40 ps at FF.
+     - First full pass, section Clock tree (lead 47.6 ps or more at FF; hold
+       at FF on the macro pins passes sign-off)
    * - DR10
      - The cycle budget left out the flop's 67 ps clock-to-output and up to
        24 ps of setup. The real budget is about 670 ps, and cycle 3 came to

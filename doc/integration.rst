@@ -16,16 +16,17 @@ from this pin.
 
 ``ctl_clken`` must come from the chip's clock controller, from the same
 divider that clocks the AXI master, in the way of an AXI clock enable. It is
-high in the core cycle before each ``ctl_clk`` edge, which is every second
-core cycle, and it must never be high in two consecutive core cycles in
-functional mode, because the control domain is timed at 1,666 ps. The input
-is sampled by the latch of the block's clock gate and is not registered, so
-the block's ``ctl_clk`` rises at the same core edges as the master's clock,
-also after a reset or shift mode. The gate passes whole core pulses, so
-``ctl_clk`` is high for 416.5 ps after each core edge that it passes, and its
-period is 1,666 ps. It must keep toggling while either reset is
-asserted, because both resets are sampled by clocked registers and the
-control side must see ``rst_n`` at a ``ctl_clk`` edge.
+high in the core cycle before each ``ctl_clk`` edge, and it must never be high
+in two consecutive core cycles in functional mode, because the control domain
+is timed at 1,666 ps. The input is sampled by the latch of the block's clock
+gate and is not registered, so the block's ``ctl_clk`` rises at the same core
+edges as the master's clock, also after a reset or shift mode. The gate passes
+whole core pulses, so ``ctl_clk`` is high for 416.5 ps after each core edge
+that it passes, and its shortest period is 1,666 ps. It must keep toggling
+while either reset is asserted, because both resets are sampled by clocked
+registers and the control side must see ``rst_n`` at a ``ctl_clk`` edge.
+Outside the resets, ``ctl_clken`` may stay low for any number of core cycles
+and restart in either phase.
 
 Resets
 ------
@@ -171,9 +172,9 @@ are those of release 1.2 (commit ae80a1b), whose views it replaces.
 The macro clocks are gated inside the block. Each of the 22 macro ports has
 its own clock gate, enabled by the port's registered enable and by
 ``scan_en`` as test enable, followed by a BUFx12f that drives the macro pin.
-The gates belong to the block's clock tree, which clocks the macro pins about
-100 ps (SS) ahead of the registers, so the integrator sees only ``clk`` and no
-generated clock.
+The gates belong to the block's clock tree, which clocks the macro pins ahead
+of the registers (specification, section Clock tree), so the integrator sees
+only ``clk`` and no generated clock.
 While ``scan_en`` is high, every macro port is clocked on every edge, which the
 shift mode needs. In functional mode ``scan_en`` is held low, as before. The
 timing views and SDCs describe the gated tree.

@@ -258,15 +258,15 @@ Control interface
 
 The slave follows AXI4-Lite with a 16-bit byte address and 32-bit data, and
 has no protection signals. Address bits [1:0] are ignored. The slave serves
-one transfer at a time, and it starts one only while the core is out of reset
-and no earlier table access is still in the core. Its ready outputs are
+one transfer at a time and starts the next one only after the response
+handshake of the previous one, while the core is out of reset and no earlier
+table access is still in the core. Its ready outputs are
 registered and rise only after the slave has seen a VALID. Both write ready
 outputs rise together when ``axi_awvalid`` or ``axi_wvalid`` is seen, and
 each stays high until its channel has been taken. The address and data of a
 write can come in either order, and a write counts as accepted at the edge at
-which the later of the two is taken. When a write and a read wait together,
-the write is served first. A transfer takes about 4 to 6 ``ctl_clk`` cycles
-when its table is free.
+which the later of the two is taken. A transfer takes about 4 to 6
+``ctl_clk`` cycles when its table is free.
 
 Every accepted transfer gets exactly one response, except those cut off by
 ``axi_aresetn`` (section Resets). Writes to control registers honour
@@ -277,9 +277,11 @@ A transfer completes with SLVERR in these cases:
 
 * The address lies outside the register map. The transfer has no effect.
 * A table access was not served by cycle 64 (``AXI_WAIT``) of its wait in the
-  core, where the cycle in which the access starts counts as cycle 1. An
-  access served in cycle 64 completes with OKAY, and one that would be served
-  in cycle 65 or later ends with SLVERR and no effect. Label, group and path
+  core, where the cycle in which the access starts counts as cycle 1. For a
+  transfer accepted at ``ctl_clk`` edge A, cycle 1 ends at core edge A+4
+  while ``ctl_clk`` runs without pause. An access served in cycle 64 reads its
+  macro at edge A+68 and completes with OKAY, and one that would be served in
+  cycle 65 or later ends with SLVERR and no effect. Label, group and path
   writes never wait.
 * The transfer was caught by ``rst_n`` (section Resets).
 
@@ -417,8 +419,8 @@ word, bits [15:8] of each bucket). The mask bits of the member and activity
 bytes are forced to 0, so those bytes keep their values even when strobed.
 With lookups disabled, every byte can be written. Lookups in flight when
 ``lookup_enable`` is cleared still set activity bits, so software must wait at
-least 16 core cycles after the response to the ``CTRL`` write that clears
-``lookup_enable`` before it writes member or activity bytes. With lookups
+least 16 core cycles after ``axi_bvalid`` rises for the ``CTRL`` write that
+clears ``lookup_enable`` before it writes member or activity bytes. With lookups
 disabled, software owns member and activity, and the guarantee of an idle
 walk covers only the moves made by the sweep.
 
@@ -574,7 +576,8 @@ delayed.
      - They are served one after the other. The write restriction follows
        ``lookup_enable`` as it is when the bucket access starts in the core.
    * - AXI read and AXI write waiting together
-     - The write is served first, and the read after its response.
+     - A waiting write is always served first, so a read waits for as long as
+       writes keep arriving.
    * - Two low-word writes before one high-word write
      - The later low word is committed.
 
@@ -587,9 +590,8 @@ The outcome for every transfer and state is given below.
 
 A transfer is caught by ``rst_n`` when the slave has raised its ready outputs
 and has not yet raised its response at a ``ctl_clk`` edge at which the core
-reset is seen. This includes a transfer handshaken at that edge, a table
-access outstanding in the core, which is dropped, and a register or staging
-write not yet performed, which then has no effect. A table access that waits
+reset is seen. This includes a transfer handshaken at that edge and a table
+access outstanding in the core, which is dropped. A table access that waits
 for its table when the core reset arrives is also ended with SLVERR inside the
 core, so it completes even when no ``ctl_clk`` edge falls within the reset.
 
@@ -615,13 +617,16 @@ core, so it completes even when no ``ctl_clk`` edge falls within the reset.
      - Withdrawn by the master's own reset
      - Withdrawn
    * - Transfer caught by ``rst_n``
-     - SLVERR. A table write may or may not have landed.
+     - SLVERR. A caught register or staging write has no effect, and a caught
+       table write may or may not have landed.
      -
      - SLVERR, discarded if ``axi_aresetn`` falls before it is accepted
    * - Table access outstanding at ``axi_aresetn``
      -
      - No response. The access completes in the core, so a write either
-       lands or times out.
+       lands or times out. An accepted table access becomes outstanding at
+       the next ``ctl_clk`` edge. If ``axi_aresetn`` is first sampled low at
+       that edge, the transfer is discarded with no effect.
      - No response, effect undefined
    * - Other accepted transfers, and responses waiting for ``axi_bready`` or
        ``axi_rready``
@@ -642,7 +647,10 @@ core, so it completes even when no ``ctl_clk`` edge falls within the reset.
      - Kept, old or new value for an outstanding write
      - Kept, old or new value
    * - Headers and results
-     - No result for the headers given in the integration notes
+     - No result for the headers given in the integration notes. The lookup
+       of a lost header, and a sweep step in flight at the first core edge at
+       which ``rst_n`` is sampled low, may or may not take effect on its
+       bucket word.
      - A result for every header. Headers whose edge t+1 follows the first
        ``ctl_clk`` edge at which ``axi_aresetn`` is sampled low are dropped
        with reason 1.

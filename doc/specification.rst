@@ -154,7 +154,7 @@ is loaded at edge t+16, and the latency is exactly 16 cycles.
      - Output register, ``res_valid`` and ``res_data``
 
 Register boundaries inside the lookup chain may move for timing, provided the
-latency stays 16 and the bucket loop keeps its read at s and its write at s+3.
+latency stays 16, the bucket read stays at edge t+12 and its write at t+15.
 The hash chain registers have no reset and no valid bit.
 
 The lookup enable (``CTRL.lookup_enable``) is sampled at edge t+1. A lookup
@@ -439,6 +439,13 @@ cycle. A write while the count is still rising acts in the same way, so the
 next step follows the last one by the new value, or issues in the next free
 cycle if the count has already reached it.
 
+A ``CTRL`` write that changes ``sweep_enable`` acts in the same window. Steps
+that read their word at A+1 or earlier follow the old value, and steps at B+2
+or later follow the new one. When its macro is free, the first step of each
+walker reads its word at edge E + ``SWEEP_INTERVAL`` + 2 (0 acting as 1),
+where E is the first core edge at which ``rst_n`` is sampled high after a
+reset, or B of the ``CTRL`` write that changes ``sweep_enable`` from 0 to 1.
+
 The first pass ends when the pointer wraps from ``SWEEP_WORDS`` - 1 to 0, and
 its steps clear activity and move no member. The first-pass flag is sampled
 when a step issues and travels with the step, so a step issued in the first
@@ -537,10 +544,9 @@ While ``reset_q`` or ``core_hold`` is 1 at an edge, every ready output is
 registered low. ``table_access`` enters reset one core edge after
 ``core_hold`` has risen, which is after a ``ctl_clk`` edge has already driven
 the ready outputs low. Every transfer whose response has not been raised by a
-``ctl_clk`` edge at which ``reset_q`` is 1 ends with SLVERR. This includes a
-transfer handshaken at that edge, an outstanding table request, which
-``control`` drops, and a register or staging write not yet performed, which
-then has no effect.
+``ctl_clk`` edge at which ``reset_q`` is 1 ends with SLVERR, and ``control``
+drops its outstanding table request. ``control`` stores a register or a staged
+word only at the edge at which it raises an OKAY response.
 
 After ``axi_aresetn`` alone, ``control`` drops ``request`` and accepts nothing
 until ``access_busy`` is low, while the request completes inside the core. The
@@ -587,8 +593,9 @@ Clock tree
 A single tree from ``clk`` drives every register, the ``ctl_clk`` gate and
 the macro clock gates. It is built on M5 estimates, and its slew is held to
 60 ps at every corner. The macro clock pins hang on the tree at least 40 ps
-ahead of the registers that drive the macro inputs at the FF corner (about
-75 ps at SS). The macro's hold time of 55 ps (with derate), less 32 ps of
+ahead of the registers that drive the macro inputs at the FF corner. At SS
+the released tree gives them 85.1 ps or more (``runs/meco.rst``, section
+Spares in the base). The macro's hold time of 55 ps (with derate), less 32 ps of
 scan-flop clock-to-output at FF and plus 10 ps of hold uncertainty after the
 ECO, needs a lead of 33 ps, so 40 ps leaves 7 ps after the ECO and 12 ps at
 freeze. About 1,600 macro inputs therefore need no delay cells, and the macro

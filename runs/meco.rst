@@ -118,6 +118,24 @@ macro trunk hang on a repeater (specification, section Clock tree). Release
 macros 40.7 ps of lead at FF (``bucket_ram2``), against 46.5 ps in release 1.2
 and the limit of 40 ps.
 
+At SS the least lead is 85.1 ps (``bucket_ram2``), against 95.6 ps in release
+1.2 (``runs/power.rst``, section Release 1.2 tree step). The release run's
+tree report was not kept, so this figure comes from the tree step of commit
+5f61875 built again from a clean clone (``make cts``, 8 threads), whose report
+gives the release record's FF lead of 40.7 ps again. The label, group and path
+macros lead by 103.5 ps or more at SS and 53.5 ps or more at FF. The bucket
+macros' lines of ``cts_clock.txt`` (lead, macro clock arrival and the earliest
+register driving the macro, in ps)::
+
+    lead u_bucket_stage.bucket_ram0.u_macro ss 85.6 macro 151.1 registers 236.7 (85)
+    lead u_bucket_stage.bucket_ram0.u_macro ff 41.6 macro 96.4 registers 138.0 (85)
+    lead u_bucket_stage.bucket_ram1.u_macro ss 86.8 macro 150.2 registers 237.0 (85)
+    lead u_bucket_stage.bucket_ram1.u_macro ff 42.2 macro 96.0 registers 138.2 (85)
+    lead u_bucket_stage.bucket_ram2.u_macro ss 85.1 macro 153.3 registers 238.5 (85)
+    lead u_bucket_stage.bucket_ram2.u_macro ff 40.7 macro 98.7 registers 139.4 (85)
+    lead u_bucket_stage.bucket_ram3.u_macro ss 86.2 macro 152.3 registers 238.5 (85)
+    lead u_bucket_stage.bucket_ram3.u_macro ff 41.3 macro 98.1 registers 139.4 (85)
+
 .. list-table:: Base beside release 1.2 (release runs)
    :header-rows: 1
    :widths: 34 22 22 22
