@@ -624,8 +624,8 @@ channels reach more than 65 um from its trunk, those beyond half that reach
 hang on a BUFx16f repeater beside the nearest of them. On the east side, whose
 channels reach 78.7 um, one trunk net gave 77.3 ps of transition at the far
 channel buffers on the tree step's estimates, and the repeater brings every
-clock pin there under 60 ps. Its delay costs the bucket macros about 8 ps of
-lead, because the trunk cannot hang earlier than on the port's own net. The gates, drivers,
+clock pin there under 60 ps. Its delay comes off the bucket macros' lead,
+because the trunk cannot hang earlier than on the port's own net. The gates, drivers,
 channel buffers and trunks are SLVT, because with the gate's delay in the
 branch the LVT cells left the bucket macros 38 ps of lead at FF on placement
 estimates. The lead is measured to the drivers' outputs.
