@@ -120,9 +120,11 @@ and the limit of 40 ps.
 
 At SS the least lead is 85.1 ps (``bucket_ram2``), against 95.6 ps in release
 1.2 (``runs/power.rst``, section Release 1.2 tree step). The release run's
-tree report was not kept, so this figure comes from the tree step of commit
-5f61875 built again from a clean clone (``make cts``, 8 threads), whose report
-gives the release record's FF lead of 40.7 ps again. The label, group and path
+tree report was not kept, so this figure comes from commit 5f61875 built
+again from a clean clone to the frozen revision (``make build/flow/final.def``,
+8 threads). Its tree report gives the release record's FF lead of 40.7 ps
+again, and its ``final.def`` (MD5 0617246f286ca1932108a895bf189ecb) equals the
+release run's, so the tree measured is the released one. The label, group and path
 macros lead by 103.5 ps or more at SS and 53.5 ps or more at FF. The bucket
 macros' lines of ``cts_clock.txt`` (lead, macro clock arrival and the earliest
 register driving the macro, in ps)::

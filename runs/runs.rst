@@ -338,3 +338,13 @@ without fill, taps and macros.
      - 0 router markers, 0 DRC on five draws of the metal revision, three SIGNOFF PASS, MAKE SIGNOFF FAIL on the own clock-slew and ECO-gap checks (pins on no net, mended in d9b4012, then passed); 657 (goal 671) and 68 (goal 68) nets routed again
      - 5,396.2 (freeze), 5,414.5 (ECO and metal)
      - Release runs
+   * - release 1.3 frozen revision built again from a clean clone, for the macro lead at SS
+     - 5f61875
+     - frozen revision to ``final.def`` (MD5 equal to the release run's)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - Metal revision, section Spares in the base (lead 85.1 ps at SS, 40.7 ps at FF)
