@@ -17,19 +17,24 @@ include scripts/signoff.mk
 
 .DEFAULT_GOAL := test
 
-.PHONY: test ci function function-meco early check-floorplan check-floorplan-fault xcheck xcheck-fault formal signoff
+.PHONY: test ci function function-meco directed early check-floorplan check-floorplan-fault xcheck xcheck-fault formal signoff
 
 # continuous integration
 test: ci
 
 ci: function function-meco xcheck-fault place early check-floorplan check-floorplan-fault
 
+# the faults check plants the faults of signoff/insch_ecmp.toml, each of which the directed bench must show
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage,faults --out build/signoff/function
 
 # the metal revision's bench, mutants and coverage on the patched copies
 function-meco: meco-source
 	signoff run $(SIGNOFF_MECO_CONFIG) -j $(SIGNOFF_THREADS) --only design,bench,mutants,coverage --out build/signoff/function_meco
+
+# the directed bench beside the main one, built with Verilator, both runs
+directed:
+	scripts/directed.sh build/directed boundaries idle_payload
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/5_place.odb --out build/signoff/early

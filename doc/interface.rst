@@ -265,7 +265,9 @@ registered and rise only after the slave has seen a VALID. Both write ready
 outputs rise together when ``axi_awvalid`` or ``axi_wvalid`` is seen, and
 each stays high until its channel has been taken. The address and data of a
 write can come in either order, and a write counts as accepted at the edge at
-which the later of the two is taken. A transfer takes about 4 to 6
+which the later of the two is taken. An address, write data and write strobes
+are taken only at the handshake of their channel, so their values while the
+channel's VALID is low have no effect. A transfer takes about 4 to 6
 ``ctl_clk`` cycles when its table is free.
 
 Every accepted transfer gets exactly one response, except those cut off by

@@ -36,6 +36,14 @@ what = "constant_output"
 names = ["res_data[11]"]
 reason = "the top bit of the member link is reserved and reads 0, because bucket members are seven bits"
 
+# directed runs beside the main bench: member boundaries at the closest approach of the scaled point,
+# and AXI payloads that carry their inverse while VALID is low
+[[extra_bench]]
+top = "insch_ecmp_directed_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/insch_ecmp_reference.sv", "tb/insch_ecmp_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=boundaries", "+test=idle_payload"]
+
 [[coverage.exclude]]
 module = "control"
 text = ["default: begin"]
@@ -65,3 +73,16 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response b
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers and table words are 32 bits wide and addresses are taken as 4-byte aligned"
+
+# one-line faults that the main bench lets pass and the directed bench shows at the ports
+[[fault]]
+name = "digit4_row_low_bit"
+patch = "tb/faults/digit4_row_low_bit.patch"
+command = "scripts/directed.sh build/directed boundaries"
+says = "DIRECTED FAIL: test=boundaries"
+
+[[fault]]
+name = "write_data_outside_handshake"
+patch = "tb/faults/write_data_outside_handshake.patch"
+command = "scripts/directed.sh build/directed idle_payload"
+says = "DIRECTED FAIL: test=idle_payload"
