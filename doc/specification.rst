@@ -1194,8 +1194,67 @@ the state of an entry that nothing has written from its first read.
    * - ``+test=random +seed=1``
      - Random headers and AXI traffic against the reference model
 
-The sign-off groups lock, design, bench and mutants (``make function``)
-pass. The results are these.
+The directed bench, ``tb/insch_ecmp_directed_tb.sv``, stands beside the main
+bench and is also written from the specification. Its AXI4-Lite master drives
+the inverse of each address, data and strobe payload while the channel's
+VALID is low, before the offer and after the handshake. Its own lookup model
+works on the tables that it writes and compares every field of each result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=boundaries``
+     - Member boundaries at the closest approach of the point (section
+       Table selection). For a total T and a boundary S, hash A
+       floor((S x 2\ :sup:`16` - 1) / T) gives the largest product below
+       S x 2\ :sup:`16`, and the next hash the smallest at or above it; both
+       are looked up, and must reach the members on either side. For each of
+       22 totals, one boundary is placed where the product comes closest
+       below and one where it comes closest above. The totals take every
+       value of each octal digit of the total and include 292 and 504. The
+       run has 41 boundaries and 82 lookups, and the closest products lie 1
+       below and 0 above. A flow's hash A is set through its entropy label,
+       in which hash A is affine.
+   * - ``+test=idle_payload``
+     - Writes of every control register (with partial strobes) and of an
+       entry of each table, and bucket words with partial strobes, each
+       read back. The address is offered up to three ``ctl_clk`` cycles
+       before or after the data, in seven skews.
+
+Sign-off counts the directed bench as an extra bench in its coverage and
+mutant checks, but not in its bench check and not at a release, where only
+the main bench binds. ``make directed`` builds it with Verilator and runs
+both runs. Sign-off's faults check plants two one-line faults, each from a
+patch in ``tb/faults/``, that the main bench lets pass, and each must make
+``scripts/directed.sh`` fail on its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Change
+     - Shown by
+   * - ``digit4_row_low_bit``
+     - ``group_select``: the row of octal digit 4 in the product of hash A
+       and the total gains its low bit, so the product is 1, 8 or 64 high
+     - ``+test=boundaries``: the products of totals 33, 257 and 292 that
+       lie 1, 1 and 4 below a boundary cross it
+   * - ``write_data_outside_handshake``
+     - ``control``: write data and strobes are taken at every ``ctl_clk``
+       edge except the W handshake
+     - ``+test=idle_payload``, where they are the inverted payload
+
+A fault in the low row alone (digit 4 in bits [2:0] of the total) can show
+at no output: it adds 1 to a product of an even total, which is even, so no
+product 1 below a multiple of 2\ :sup:`16` exists for it to carry.
+
+The sign-off groups lock, design, bench, mutants, coverage and faults
+(``make function``) pass. The results are these, from ``make function`` on
+commit d54316e.
 
 .. list-table::
    :header-rows: 1
@@ -1221,6 +1280,12 @@ pass. The results are these.
    * - mutant 104 survives
      - ``control`` ``collect_read`` stuck at 0. It matters only if the
        master drops ``ARVALID`` before the handshake, which AXI forbids.
+   * - coverage
+     - 6 of 6 items; 100% of lines and branches by the main bench alone
+   * - faults
+     - 2 of 2 items: ``digit4_row_low_bit`` fails ``+test=boundaries`` and
+       ``write_data_outside_handshake`` fails ``+test=idle_payload`` of the
+       directed bench, and both runs pass without the faults
 
 The four-state check (``make xcheck``, Icarus) runs ``tb/x_check_tb.v`` with
 one LSP at full rate and gives 1,200 results, 129 writes and 60 reads with no

@@ -406,6 +406,7 @@ module insch_ecmp_directed_tb;
   lookup_t result_queue[$];
   logic [31:0] next_tag;
   longint result_count;
+  bit result_checks;
 
   task automatic send(input logic [1023:0] header);
     lookup_t lookup;
@@ -419,8 +420,11 @@ module insch_ecmp_directed_tb;
     send_queue.push_back(lookup);
   endtask
 
+  // results are judged once both resets have acted
   always @(negedge clk) begin
-    if (res_valid === 1'b1) begin
+    if (!result_checks) begin
+      hdr_valid = 0;
+    end else if (res_valid === 1'b1) begin
       if (result_queue.size() == 0) begin
         fail($sformatf("result %h without a header", res_data));
       end else begin
@@ -487,6 +491,7 @@ module insch_ecmp_directed_tb;
       @(negedge clk);
     label_base = 0;
     lookup_enable = 0;
+    result_checks = 1;
   endtask
 
   task automatic set_control(input bit enable);
@@ -771,6 +776,7 @@ module insch_ecmp_directed_tb;
   initial begin
     error_count = 0;
     result_count = 0;
+    result_checks = 0;
     next_tag = 32'h5100_0000;
     ctl_clken = 0;
     for (int i = 0; i < 512; i++)

@@ -94,7 +94,9 @@ instead of a proof. The power record of release 1.2 is `runs/power.rst`.
 Closed: the specification and interface documents, the reference model, the
 two Murphi models of the bucket loop, the proof of the no-reorder rule, the
 full RTL (frozen at dc8c17d since release 1.2, with gated macro clocks), the
-self-checking testbench with mutants and coverage in CI, the constraints of
+self-checking testbench with mutants and coverage in CI, the directed bench
+beside it with two planted faults that sign-off's faults check shows it
+catching (`make function` on commit d54316e: faults 2 of 2), the constraints of
 both modes, the flow from synthesis to GDS with its closure stage and spare
 cells, the ECO scripts in `eco/` with the route in place, the metal revision
 with its patch, trial and record, the power record, and the hand-off views
@@ -104,6 +106,14 @@ Open:
 
 - Mutant 104 survives on every level. It changes behaviour only for an
   AXI-illegal master.
+- The main bench, which the lock holds, lets two one-line faults pass: a
+  product of hash A and the total a few units high at a member boundary,
+  and write data taken outside the W handshake. Only the directed bench
+  shows them (specification, section Testbench). Sign-off counts the
+  directed bench in coverage and mutants and runs it in the faults check,
+  but a release (`--release`) binds only the main bench, and release 1.3
+  was signed off without the directed bench. The metal revision's
+  configuration does not run it.
 - Sign-off's mutant draw put no mutant on the discard route's new lines.
   The patched testbench was run by hand against faulty versions of that
   logic (earlier reasons overridden, no activity, reason or member left as
@@ -142,7 +152,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (by default
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's function groups on the released and the patched sources, the flow through placement, early sign-off on the placed database, the floorplan, scan and spare check and its damaged-input test |
+| `make test` | the CI test: sign-off's function groups on the released and the patched sources (with the faults check on the released ones), the flow through placement, early sign-off on the placed database, the floorplan, scan and spare check and its damaged-input test |
+| `make directed` | the directed bench (`tb/insch_ecmp_directed_tb.sv`) built with Verilator, both of its runs |
 | `make place` | synthesis to placement, with the spare cells, one database for each stage in `build/flow` |
 | `make xcheck` | four-state simulation in Icarus, no unknown output after reset |
 | `make formal` | proof of the no-reorder rule and its fault tasks |
@@ -165,8 +176,8 @@ unloaded hop buffers in name order.
 
 ## Layout of the repository
 
-`rtl/` holds one module for each file, `tb/` the testbench and the macro's
-simulation model, `constraints/` the SDC of each mode, `flow/` the Yosys and
+`rtl/` holds one module for each file, `tb/` the main and directed testbenches,
+the planted faults and the macro's simulation model, `constraints/` the SDC of each mode, `flow/` the Yosys and
 OpenROAD scripts, `scripts/` the project's own checks, `model/` the reference
 model and the Murphi models, `formal/` the proof, `eco/` the ECO scripts and
 margins and the metal revision's patch, design file and scripts, `doc/` the specification,
