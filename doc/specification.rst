@@ -1239,22 +1239,27 @@ patch in ``tb/faults/``, that the main bench lets pass, and each must make
      - Change
      - Shown by
    * - ``digit4_row_low_bit``
-     - ``group_select``: the row of octal digit 4 in the product of hash A
-       and the total gains its low bit, so the product is 1, 8 or 64 high
+     - ``group_select``: a row of the product of hash A and the total whose
+       octal digit is 4 gains its low bit, so the product is 1, 8 or 64
+       high (or their sum) where digit 0, 1 or 2 of the total is 4
      - ``+test=boundaries``: the products of totals 33, 257 and 292 that
        lie 1, 1 and 4 below a boundary cross it
    * - ``write_data_outside_handshake``
      - ``control``: write data and strobes are taken at every ``ctl_clk``
        edge except the W handshake
-     - ``+test=idle_payload``, where they are the inverted payload
+     - ``+test=idle_payload``: registers and entries read back the
+       inverted payload
 
-A fault in the low row alone (digit 4 in bits [2:0] of the total) can show
-at no output: it adds 1 to a product of an even total, which is even, so no
-product 1 below a multiple of 2\ :sup:`16` exists for it to carry.
+Confined to digit 0 (bits [2:0] of the total equal to 4), that fault could
+show at no output: it adds 1 to the product of an even total, which is
+even, and an even product never lies 1 below a multiple of
+2\ :sup:`16`.
 
 The sign-off groups lock, design, bench, mutants, coverage and faults
 (``make function``) pass. The results are these, from ``make function`` on
-commit d54316e.
+commit d54316e. CI on commit c99aa42, whose directed bench judges results
+only once both resets have acted, gave the same bench, coverage, mutant and
+fault results.
 
 .. list-table::
    :header-rows: 1

@@ -39,8 +39,8 @@ Release 1.3 adds 504 spare cells to the base (about 1.5% of the placed cells)
 and the metal revision, which adds drop reason 7, the discard route: a lookup
 whose path entry has next-hop index 0 is dropped instead of being forwarded
 to next-hop index 0. The change is a patch in `eco/` to copies of the RTL, the
-reference model and the testbench, and `rtl/`, `model/` and `tb/` stay as
-released. The metal revision rewires 27 spares and changes the masks M1 to M4
+reference model and the testbench, and `rtl/`, `model/` and the main
+testbench stay as released. The metal revision rewires 27 spares and changes the masks M1 to M4
 and V1 to V3 only. Its cells, their places, the clock tree, the pins and the
 outline are the tapeout revision's, and V4 and every mask from M5 up are held.
 The base keeps every target of release 1.2 (commit ae80a1b,
@@ -96,7 +96,8 @@ two Murphi models of the bucket loop, the proof of the no-reorder rule, the
 full RTL (frozen at dc8c17d since release 1.2, with gated macro clocks), the
 self-checking testbench with mutants and coverage in CI, the directed bench
 beside it with two planted faults that sign-off's faults check shows it
-catching (`make function` on commit d54316e: faults 2 of 2), the constraints of
+catching (faults 2 of 2 from `make function` on commit d54316e and from CI
+on c99aa42), the constraints of
 both modes, the flow from synthesis to GDS with its closure stage and spare
 cells, the ECO scripts in `eco/` with the route in place, the metal revision
 with its patch, trial and record, the power record, and the hand-off views
